@@ -1,0 +1,423 @@
+Map engine interface
+====================
+
+The map engine translates a 34-bit LBA into a 34-bit PPA from a cache of
+run-length extents, and applies updates to that cache. It is built as four
+bank partitions (``l2p_bank``), one update partition (``l2p_update``) and the
+top (``l2p_top``). This document gives what is seen at the ports of each
+level and in the ring registers, with the outcome wherever two requests meet
+on one address or resource. Sizes come from ``l2p_pkg``. All figures are for
+``EXTENTS_PER_GROUP`` (EPG) = 8 unless stated; at EPG = 4 a group is 256 bits
+and a segment has 16 groups.
+
+Formats
+-------
+
+Extent (64 bits):
+
+==================================  ====================  ================================================
+bits                                field                 meaning
+==================================  ====================  ================================================
+[13:0]                              start                 first LBA offset within the segment
+[27:14] length_m1 length minus one
+[61:28] base                        PPA of the first LBA
+[62]                                valid                 set in every stored extent
+[63]                                firmware              carried unchanged; updates create extents with 0
+==================================  ====================  ================================================
+
+An extent never crosses the segment end (start + length_m1 <= 16383).
+A segment (16 Ki LBAs, segment number = LBA[33:14]) holds up to 64 extents,
+sorted by start, not overlapping, packed densely from extent 0. Extent i
+lies in group i / EPG at position i % EPG, position 0 in the low bits.
+The fence of group g is the start of extent g x EPG. Entries at and beyond
+the extent count are don't care.
+
+Banks are interleaved by segment: bank = segment[1:0], tag = segment[19:2].
+Offset = LBA[13:0].
+
+Update request (120 bits, ``upd_req_data``):
+
+===========================================  ==========================  =======================================
+bits                                         field                       meaning
+===========================================  ==========================  =======================================
+[33:0]                                       lba                         first LBA
+[47:34]                                      length_m1 length minus one
+[81:48]                                      new_ppa                     PPA for the first LBA (WRITE, GC_MOVE)
+[115:82]                                     old_ppa                     expected PPA of the first LBA (GC_MOVE)
+[119:116] opcode 1 WRITE, 2 TRIM, 3 GC_MOVE
+===========================================  ==========================  =======================================
+
+Update status (``upd_rsp_status``):
+
+=================  ===================================================================  ==========================================
+code name meaning
+=================  ===================================================================  ==========================================
+0                  OK                                                                   the map was changed as requested
+1                  STALE GC_MOVE whose range is not mapped, in full, to old_ppa onward
+2                  FULL                                                                 the result would hold more than 64 extents
+3                  MISS                                                                 the segment is not cached
+4                  RANGE lba[13:0] + length_m1 > 16383, or an opcode other than 1 to 3
+=================  ===================================================================  ==========================================
+
+Only OK changes the map. Checks are made in the order RANGE, MISS, STALE,
+FULL; the first that applies is returned.
+
+Fill and flush header beat (512 bits, bits not listed are zero on flush and
+ignored on fill):
+
+===================================  ===================================  =====================
+bits                                 field                                meaning
+===================================  ===================================  =====================
+[19:0]                               segment segment number
+[23:20] slot                         slot within the bank of the segment
+[30:24] count extent count, 0 to 64
+[31]                                 dirty                                dirty bit of the slot
+===================================  ===================================  =====================
+
+Eight data beats follow the header, beat k holding bits [512k+511:512k] of
+the 4096-bit slot (groups in order), with ``tlast`` on the eighth.
+
+Update semantics
+----------------
+
+Let a = lba[13:0] and b = a + length_m1.
+
+- WRITE maps every LBA x in [a, b] to new_ppa + (x - a).
+- TRIM unmaps every LBA in [a, b].
+- GC_MOVE first checks that every LBA x in [a, b] is mapped to
+  old_ppa + (x - a). If so it acts as a WRITE of new_ppa, otherwise it
+  changes nothing and answers STALE.
+
+Extents that lie inside [a, b] are removed. An extent that overlaps a or b
+keeps its parts outside [a, b] (base moved for a right-hand part), so a
+range inside one extent splits it in two. WRITE and GC_MOVE insert one new
+extent [a, b]. The new extent is merged with its left neighbour when that
+neighbour ends at a - 1, its base plus its length equals new_ppa, and its
+firmware bit is 0. The same rule merges it with a right neighbour that
+starts at b + 1 with base new_ppa + length_m1 + 1. No other extents merge.
+B0 adds one condition to both merges: the superblock numbers
+(PPA[33:20]) of the two extents are equal.
+
+Unmapped LBAs in a cached segment read as hit = 1 with PPA 34'h3_FFFF_FFFF.
+
+Top ports
+---------
+
+All ports are synchronous to ``clk`` except the ring. A transfer on a
+valid/ready or AXI4-Stream port takes place in a cycle where both are high.
+
+====================  ======  =====  ============================================================
+port                  dir     width  meaning
+====================  ======  =====  ============================================================
+clk                   in      1      core clock, 1.111 ns
+rst_n                 in      1      core reset, active low, asynchronous assert
+host_req_valid/ready  in/out  1      host lookup request
+host_req_lba          in      34
+host_rsp_valid/ready  out/in  1      host lookup response
+host_rsp_ppa          out     34
+host_rsp_hit          out     1      0 when the segment is not cached
+gc_req_*, gc_rsp_*    ...     ...    as host, for garbage collection
+upd_req_valid/ready   in/out  1      update request
+upd_req_data          in      120
+upd_rsp_valid/ready   out/in  1      update response
+upd_rsp_status        out     3
+fill_tvalid/tready    in/out  1      segment fill stream
+fill_tdata            in      512
+fill_tlast            in      1
+flush_tvalid/tready   out/in  1      segment write-back stream
+flush_tdata           out     512
+flush_tlast           out     1
+ring_clk              in      1      register ring clock, 10 ns, asynchronous
+ring_rst_n            in      1      ring reset, active low, asynchronous assert
+ring_in_valid         in      1
+ring_in_data          in      8
+ring_out_valid        out     1
+ring_out_data         out     8
+scan_en               in      1      scan shift enable
+scan_in               in      24     chains 0-15 banks, 16-19 update, 20-22 top core, 23 top ring
+scan_out              out     24
+====================  ======  =====  ============================================================
+
+Lookups
+~~~~~~~
+
+Each lookup port answers in request order. A request is accepted only while
+its response queue has a free entry for it, so a response never waits
+inside the pipeline. The response queue holds 12 entries. Responses that
+find ``*_rsp_ready`` low stay in the queue, and the port stops accepting once
+every entry is taken or promised.
+
+A lookup to segment S of bank k with no conflict reaches ``*_rsp_valid``
+8 cycles after its request transfer (the cycle of the transfer is cycle 0,
+``*_rsp_valid`` is first high in cycle 8). A lookup is in conflict, and may
+take longer, when it waits for a lock on its segment, for the other lookup
+port on the same bank, or behind an earlier lookup of its port that waits.
+
+Requests meet in the request crossbar as follows.
+
+- Two lookups to one bank in one cycle: the GC lookup is granted and the host
+  lookup waits (A0). In B0 a host lookup that has waited 8 cycles at the head
+  of its port wins: its wait count is 0 in the cycle it first heads the port
+  and bids, and it is granted in the cycle where the count has reached 8,
+  ahead of a GC lookup to the same bank.
+- A lookup to a locked segment waits at the head of its port, and so does
+  every later lookup of that port.
+- A bank whose engine access has waited ``STARVE_CYCLES`` (4) cycles for its
+  macro pair gets no lookup grant until the access is served.
+
+Updates
+~~~~~~~
+
+``upd_req_ready`` is high when the update partition can take a request. An
+update is accepted in the cycle of its transfer and answered on
+``upd_rsp_*`` in acceptance order. Updates apply in acceptance order. The
+update partition takes a new request while the previous one waits for its
+write acknowledges and commit, so at most two updates are in flight.
+
+Update interval: with no lookup on the updated bank, the update partition
+starts a new update within 3 cycles per group of the previous start (24
+cycles at EPG = 8) in the worst cases, which are an edit in group 0 of a
+64-extent segment, a GC_MOVE over every group, and back-to-back updates to
+one segment. The plan gives the cycle table.
+
+Fill and flush
+~~~~~~~~~~~~~~
+
+A fill is a header beat and eight data beats. The fill engine takes the
+header, then waits until the target slot is not pinned by an update. If the
+slot holds a valid, dirty segment (the victim), the victim is written back on
+``flush_*`` (header and eight beats) before the slot is invalidated. The data
+beats are then accepted and written to the bank, and the slot is made valid
+with the header's segment tag, count and dirty bit once every write is
+acknowledged. ``fill_tready`` is low while the fill waits. The fill's own
+segment and its victim's segment are locked from the header until the fill
+completes.
+
+The flush stream carries victim write-backs and ring clean commands, one
+segment at a time. ``flush_tvalid`` is held, with data stable, until
+``flush_tready``.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+===========================================================================================  =========================================================
+requests meeting                                                                             outcome
+===========================================================================================  =========================================================
+lookup and update on one segment                                                             a lookup accepted after the update's response sees the
+                                                                                             update; one accepted while the update is in flight
+                                                                                             sees the old or the new mapping of its LBA, never a mix
+lookup and fill on one segment                                                               a lookup accepted after the fill's last beat sees the
+                                                                                             filled segment; before it, hit = 0 or the old data
+lookup and eviction                                                                          a lookup to the victim returns the old mapping or hit = 0
+lookup and ring invalidate                                                                   the old mapping or hit = 0
+update and fill on one slot                                                                  the slot is pinned from the update's metadata query to
+                                                                                             its commit; the fill waits for the commit
+update accepted after a fill's last sees the filled segment (the update waits for the fill)
+beat
+ring clean or invalidate and a                                                               the command waits until the slot is unpinned
+pinned slot
+two lookups on one bank                                                                      GC first (A0); see above for B0
+engine access and lookup on one                                                              the lookup goes first; the engine access waits, and after
+macro pair                                                                                   4 cycles of waiting lookups to that bank are held back
+two updates                                                                                  applied and answered in acceptance order
+two fills                                                                                    one at a time, in stream order
+fill and ring command on one bank                                                            one at a time, in the order they started; a ring command
+                                                                                             waits for a fill in progress and the reverse
+===========================================================================================  =========================================================
+
+Register ring
+-------------
+
+The ring carries 6-byte frames, one byte per ``ring_clk`` cycle with
+``ring_in_valid`` high for all six. Byte 0 is {node[7:4], op[3:0]}, byte 1 the
+register address, bytes 2 to 5 the 32-bit data, least significant byte first.
+The map engine is node 2. A frame for another node passes to ``ring_out_*``
+one cycle later, unchanged. A frame for node 2 with op 1 (read) or op 2
+(write) is taken off the ring and answered by a frame with the same node and
+address and op 9 (read data), 10 (write done) or 15 (not ready, the core is in
+reset). Frames for node 2 with other ops are dropped. A pass-through frame
+is never split by an answer frame.
+
+=======================  ===  ================================================================
+address access register
+=======================  ===  ================================================================
+0x00                     R    identity, 0x4C32_5001
+0x04                     R    host lookups accepted
+0x08                     R    GC lookups accepted
+0x0C                     R    updates answered OK
+0x10                     R    updates answered STALE
+0x14                     R    updates answered FULL, MISS or RANGE
+0x18                     R    fills completed
+0x1C                     R    flushes completed
+0x20                     R    last STALE update, LBA [31:0]
+0x24                     R    last STALE update, {opcode[31:28], LBA[33:32]}
+0x28                     RW   slot command: write {op[9:8], bank[5:4], slot[3:0]}, op 1 clean,
+                              2 invalidate; read gives {busy[31], commands done[15:0]}
+=======================  ===  ================================================================
+
+Counters wrap at 2^32. Clean writes a valid dirty slot back on ``flush_*``
+and clears its dirty bit, and does nothing to a clean or invalid slot.
+Invalidate clears the slot's valid bit, dirty or not. A command written while
+one is busy is dropped. Reads of other addresses return 0 and writes to them
+do nothing.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own clock. Datapath flops reset
+synchronously. SRAM contents survive reset, slot valid, dirty and pin bits do
+not. Every ready output (``host_req_ready``, ``gc_req_ready``,
+``upd_req_ready``, ``fill_tready``) is forced low, combinationally, while
+``rst_n`` is low, and no port accepts a transfer while the logic behind it is
+in reset.
+
+A core reset alone clears every pipeline, queue, engine and lock, drops
+lookups, updates and fills in flight without a response, and ends a flush
+stream without ``tlast`` (the map cache manager discards a partial flush).
+The ring node passes frames on, and answers frames for node 2 with op 15
+until the core is out of reset.
+
+A ring reset alone clears the ring node and its frame buffers, which drops a
+frame in flight on the ring. A command already handed to the core completes
+and is not repeated.
+
+The crossing flops on both sides are cleared by either reset, each released
+by a synchronizer in its own domain, so a reset of one side never creates or
+repeats a command.
+
+Minimum reset lengths: ``rst_n`` low for 40 ns (four ``ring_clk`` cycles, so
+the ring side sees the core reset), and ``ring_rst_n`` low for 40 ns. Both
+may be asserted together, in any order.
+
+Partition interfaces
+--------------------
+
+These are the ports between the top and the partitions. Every partition
+output leaves a flop, except where noted. ``rst_n`` at a partition is the
+top's synchronized core reset and acts synchronously.
+
+Bank (l2p_bank)
+~~~~~~~~~~~~~~~
+
+==========================  ======  ===========  =============================================
+port                        dir     width        meaning
+==========================  ======  ===========  =============================================
+clk, rst_n                  in      1
+scan_en, scan_in, scan_out  in/out  1, 4, 4      scan
+lk_valid                    in      1            lookup, one per cycle at most
+lk_port                     in      1            0 host, 1 GC, returned with the response
+lk_tag                      in      18
+lk_offset                   in      14
+lk_rsp_valid                out     1            exactly 5 cycles after lk_valid
+lk_rsp_port                 out     1
+lk_rsp_hit                  out     1
+lk_rsp_ppa                  out     34
+md_valid                    in      1            metadata query
+md_by_slot                  in      1            1: by md_slot, 0: by md_tag
+md_pin                      in      1            pin the slot on a tag hit
+md_tag                      in      18
+md_slot                     in      4
+md_rsp_valid                out     1            exactly 2 cycles after md_valid
+md_rsp_hit                  out     1            tag matched a valid slot, or md_slot is valid
+md_rsp_slot                 out     4
+md_rsp_tag                  out     18
+md_rsp_count                out     7
+md_rsp_fences               out     GROUPS x 14  fence of group g at [14g+13:14g]
+md_rsp_dirty                out     1
+md_rsp_pinned               out     1            pin state before this query
+meta_valid                  in      1            slot metadata write, takes effect at the
+                                                 end of its cycle
+meta_op                     in      2            0 commit, 1 fill, 2 invalidate, 3 clean
+meta_slot                   in      4
+meta_tag                    in      18           fill
+meta_count                  in      7            commit, fill
+meta_fences                 in      GROUPS x 14  commit, fill
+meta_dirty                  in      1            fill (commit sets dirty)
+meta_unpin                  in      1            commit: clear the pin
+eng_valid, eng_ready        in/out  1            engine access, transfer when both high
+eng_write                   in      1
+eng_id                      in      2            0 update, 1 fill, 2 flush
+eng_slot                    in      4
+eng_group                   in      GROUP_IDX_W
+wbus_data                   in      GROUP_W      group write bus, with a write transfer
+wack_valid                  out     1            one per write, in order
+wack_id                     out     2
+rd_valid                    out     1            return register holds read data
+rd_id                       out     2
+rd_group                    out     GROUP_IDX_W
+rd_data                     out     GROUP_W
+rd_grant                    in      1            pops the return register this cycle
+eng_starve                  out     1            an engine access has waited 4 cycles
+==========================  ======  ===========  =============================================
+
+Storage map: at EPG = 8 the macros form two pairs, and group g of slot s
+lives in pair g[0] at word {s, g[2:1]}, the low 256 bits in the pair's first
+macro. At EPG = 4 group g lives in macro g[1:0] at word {s, g[3:2]}.
+
+The lookup pipeline is B1 (input register, 16-way tag compare), B2 (fence
+compare, group index, macro address at the edge), B3 (macro read, EPG range
+compares, priority select, register) and B4 (PPA = base + offset - start,
+output register). The group is the last one, among those below the extent
+count, whose fence is at or below the offset. The hit extent is the one in
+that group whose range holds the offset.
+
+A lookup has priority at its macro pair. An engine access waits in the bank
+while a lookup in B2 uses its pair, and is otherwise issued in the cycle
+after its transfer. Reads return in issue order in the return register
+(two entries), and ``eng_ready`` is low when a read could not find room
+there. Writes reach the macro two cycles after their transfer at the
+earliest, and each is acknowledged after it is written. A metadata query in
+the same cycle as a metadata write to the same slot sees the state before
+the write.
+
+Update partition (l2p_update)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ======  ===========  =============================================
+port                        dir     width        meaning
+==========================  ======  ===========  =============================================
+clk, rst_n                  in      1
+scan_en, scan_in, scan_out  in/out  1, 4, 4      scan
+req_valid, req_ready        in/out  1            update request from the top's port register
+req_data                    in      120
+rsp_valid, rsp_ready        out/in  1            update response, in acceptance order
+rsp_status                  out     3
+lock_valid                  out     2            two segment locks, one per update in flight
+lock_segment                out     2 x 20
+md_valid                    out     1            metadata query (by tag, with pin)
+md_bank                     out     2
+md_tag                      out     18
+md_rsp_valid                in      1            the addressed bank's answer
+md_rsp_hit                  in      1
+md_rsp_slot                 in      4
+md_rsp_count                in      7
+md_rsp_fences               in      GROUPS x 14
+eng_valid, eng_ready        out/in  1            group read or write
+eng_write                   out     1
+eng_bank                    out     2
+eng_slot                    out     4
+eng_group                   out     GROUP_IDX_W
+eng_wdata                   out     GROUP_W      drives the group write bus
+rd_valid                    in      1            group read bus, update data only
+rd_group                    in      GROUP_IDX_W
+rd_data                     in      GROUP_W
+wack_valid                  in      1            write acknowledge for an update write
+cm_valid, cm_ready          out/in  1            commit
+cm_bank                     out     2
+cm_slot                     out     4
+cm_count                    out     7
+cm_fences                   out     GROUPS x 14
+cm_unpin                    out     1            0 when the next update holds the same slot
+event_valid                 out     1            one cycle per response, for the ring counters
+event_status                out     3
+event_opcode                out     4
+event_lba                   out     34
+==========================  ======  ===========  =============================================
+
+The top presents an update to ``req_*`` only when its segment is not locked
+by the fill engine or a ring command. The update partition locks its segment
+in the cycle after acceptance and writes nothing to the bank until
+``LOCK_DRAIN_CYCLES`` (6) cycles later, so that lookups already past the lock
+check finish their reads first. The lock is released in the cycle after the
+commit transfer.
