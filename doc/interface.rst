@@ -174,6 +174,19 @@ update is accepted in the cycle of its transfer and answered on
 update partition takes a new request while the previous one waits for its
 write acknowledges and commit, so at most two updates are in flight.
 
+An update that follows another on the same segment starts from the segment
+buffer, without reading the bank, only when its metadata answer shows the
+slot still pinned (``md_rsp_pinned`` = 1), so the slot cannot have been
+invalidated and refilled in between. A commit is not sent while a later
+update's metadata answer is outstanding, and it carries ``cm_unpin`` = 0 when
+that answer names the same slot. An update answered STALE or FULL unpins its
+slot with a commit that carries the unchanged count and fences. MISS sends no
+commit.
+
+An engine access that waits behind lookups on its macro pair is issued at
+most ``STARVE_CYCLES`` + 3 = 7 cycles after it first waits: 4 cycles of
+counting and 3 for the lookups already past the crossbar.
+
 Update interval: with no lookup on the updated bank, the update partition
 starts a new update within 3 cycles per group of the previous start (24
 cycles at EPG = 8) in the worst cases, which are an edit in group 0 of a
@@ -184,14 +197,22 @@ Fill and flush
 ~~~~~~~~~~~~~~
 
 A fill is a header beat and eight data beats. The fill engine takes the
-header, then waits until the target slot is not pinned by an update. If the
-slot holds a valid, dirty segment (the victim), the victim is written back on
-``flush_*`` (header and eight beats) before the slot is invalidated. The data
-beats are then accepted and written to the bank, and the slot is made valid
+header and locks the fill's own segment and, once a query by slot has named
+it, the victim's segment. It then queries the slot again, by slot, after the
+locks are in effect, and repeats the query until the slot is not pinned by an
+update. If the slot holds a valid, dirty segment (the victim), the victim is
+written back on ``flush_*`` (header and eight beats). The engine writes
+nothing to the bank, not even the invalidate, until ``LOCK_DRAIN_CYCLES``
+(6) cycles after its locks took effect. The slot is then invalidated, the
+data beats are accepted and written to the bank, and the slot is made valid
 with the header's segment tag, count and dirty bit once every write is
-acknowledged. ``fill_tready`` is low while the fill waits. The fill's own
-segment and its victim's segment are locked from the header until the fill
-completes.
+acknowledged. ``fill_tready`` is low while the fill waits. The locks are
+released after the slot is made valid. The map cache manager never fills a
+segment that is already cached.
+
+Ring clean and invalidate commands follow the same order: lock the slot's
+segment, query the pin after the lock is in effect, and wait until the slot
+is not pinned.
 
 The flush stream carries victim write-backs and ring clean commands, one
 segment at a time. ``flush_tvalid`` is held, with data stable, until

@@ -1,0 +1,193 @@
+Map engine design review
+========================
+
+The plan was checked, before design work, for faults that can be shown with a
+concrete case: area and pin counts against the floorplan, timing budgets across
+partition edges and corners, the clock and power plans, and the design's own
+hazards. Each row gives the failing case, its severity, the fix taken into the
+plan or the reason for none, and the test or run that will cover it. No target
+was relaxed. Bench runs are named by their ``test=`` setting, and the Murphi
+models run under ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 26 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1. A fill can take a slot that an update has already looked up.
+     - Update U2 learns from its metadata answer that its segment is in slot 5.
+       A fill of another segment completes into slot 5 before U2 locks, and U2
+       then merges the new segment's groups with its edit and commits its
+       fences under the new tag, which corrupts that segment's map and loses
+       the update. With a dirty victim, the flush also reads the slot while U2
+       writes it.
+     - high
+     - The metadata query pins the slot until the update commits. Fills,
+       flushes and ring clean or invalidate commands to a pinned slot wait.
+     - ``model/slot_protocol.m``, ``test=fill_cases`` (a fill between metadata
+       and lock, with a clean and with a dirty victim)
+   * - R2. Engine reads collide or return out of order on the read bus.
+     - A repack reads group 2 (pair 0) and group 3 (pair 1) of one bank in
+       consecutive cycles. A lookup holds pair 0 for a cycle, and group 3
+       returns first and is merged as group 2, and a flush read from another
+       bank returning in the same cycle is ORed into it.
+     - high
+     - Each bank returns engine reads in issue order, tagged with engine and
+       group, and holds them in its return register until the top grants it
+       the read bus. The bus is granted to one bank per cycle.
+     - ``model/bank_pipeline.m``, ``test=conflicts`` (with an assertion that
+       at most one bank drives the read bus)
+   * - R3. A buffered group write is overtaken by the commit, and engines can
+       starve.
+     - An update's write to pair 0 waits behind a stream of lookups on that
+       pair, and the commit, unlock and OK response go out first. A lookup
+       accepted after the response then reads the old extent and returns its
+       PPA with hit = 1. The same stream holds a fill, with ``fill_tready``
+       low, for as long as it lasts.
+     - high
+     - Engine writes are acknowledged, and nothing is committed before its
+       acknowledges. An engine access that has waited ``STARVE_CYCLES`` (4)
+       cycles holds back the next lookup grants to its bank.
+     - ``model/bank_pipeline.m``, ``test=conflicts`` (a lookup stream on one
+       pair during an update, then a lookup right after its response),
+       ``test=fill_cases`` (a fill during the same stream)
+   * - R4. The update interval exceeds 24 cycles.
+     - An edit in group 0 of a 60-extent segment takes 5 cycles of metadata, 5
+       of overlap search, 3 of drain, 7 for the first group and 7 or more for
+       each further group, at least 28 in all. Back-to-back updates to one segment
+       cannot overlap.
+     - high
+     - The update partition holds a 4096-bit segment buffer, so each group is
+       read once and the next update to the segment starts from it. Several
+       tagged reads and two updates may be in flight, and the plan gives a
+       cycle table for the worst cases.
+     - ``test=worst_update`` (will print ``update_interval_max``)
+   * - R5. At four extents per group the storage map aliases groups.
+     - At EPG = 4 a segment has 16 groups, and the word {s, g[2:1]} places
+       group 8 on group 0's word, so a segment of more than 32 extents
+       overwrites extents 0 to 3. EPG of 5 to 7 divides neither the 64 extents
+       nor the eight fill beats.
+     - high
+     - EPG is 8 or 4 only. At 4, group g uses macro g[1:0] at word
+       {s, g[3:2]}.
+     - ``make bench-epg4`` (a 40-extent segment, with updates and lookups in
+       groups 8 to 15)
+   * - R6. Slot clock gates block the reset of the valid bits.
+     - The valid, dirty and count flops of a slot sit behind its clock gate
+       and reset synchronously, but every gate enable is low in reset. After
+       power-up a valid bit stays unknown and so does ``host_rsp_hit``, and
+       after a core reset alone a lookup in the first cycle returns the old
+       mapping instead of hit = 0.
+     - high
+     - A flop that reset clears is either ungated or has the reset in its
+       gate's enable.
+     - ``test=resets`` (a core reset alone in mid-traffic, then a lookup in the
+       first cycle after it), and the four-state simulation from an unknown
+       start
+   * - R7. A reset of one side of the ring crossing creates or repeats a
+       command.
+     - After a completed ring write both toggles are 1. A ring reset alone
+       clears the request toggle, so the core sees the toggles differ and runs
+       the held command again, which can invalidate a dirty slot. A core reset
+       alone does the same from the other side.
+     - high
+     - The crossing flops on both sides are cleared by either reset, each
+       synchronized into its own clock, and each side sees its peer in reset.
+       A ring access while the core is in reset is answered as not ready.
+     - ``test=resets``, ``test=ring`` (each reset alone in every cycle of a
+       transfer, with the core's command count checked)
+   * - R8. The SRAMs were oriented with their pins toward the bank edge.
+     - All signal pins of the macro are on its left edge in R0. Mirroring the
+       right-hand macro of a pair put both pin edges against the bank's outer
+       edges, where there is no room to route them, and the bank cannot be
+       routed.
+     - high
+     - Of two facing macros the left one is mirrored about y and the right one
+       stays in R0, so both pin edges face the compare column.
+     - the floorplan check in CI (macro orientation and pin side)
+   * - R9. An update partition in a north band blocks the band's routing.
+     - With the update partition in a band above two banks, the write bus to
+       the far banks, the read bus from the near ones and the far lookups need
+       1,174 horizontal wires across 1,770 tracks (66%) before local nets,
+       because the top crosses a partition only on vertical M7.
+     - high
+     - The floorplan has a spine of top logic. Buses leave the spine only
+       horizontally into a bank's port edge, and the update partition sits at
+       the south end of the spine.
+     - global route of the top, with overflow by layer in the spine (next
+       stage)
+   * - R10. An SRAM clock 50 ps early at SS is only about 25 ps early at FF.
+     - A clock buffer takes 74 ps at SS and 38 ps at FF, and a flop's
+       clock-to-output at FF with derate is 29 to 40 ps. Hold at the macro
+       inputs (50 ps) then misses by 1 to 13 ps on all 1,056 macro inputs of a
+       bank.
+     - medium
+     - The SRAM clock branch is early by about 60 ps at FF (about 115 ps at
+       SS), and the address and write data paths give that time up at SS.
+     - ``signoff`` timing of the bank after clock tree synthesis, FF hold, with
+       the hold buffer count (next stage)
+   * - R11. The bank outline was over 46% utilization.
+     - At 112 x 170 um the four macros (1,556 um2 each in the LEF) take 32.7%
+       of the bank, and the flops, other cells and tap cells bring it to about
+       48%.
+     - medium
+     - Banks are about 170 x 120 um in the spine floorplan (derived in the
+       plan), on a die of about 520 x 260 um. The outlines are set from
+       measured areas at RTL freeze.
+     - utilization by the flow's own check
+   * - R12. Random, independent bank choice gives 1.75 lookups per cycle.
+     - Both ports send one lookup per cycle to a bank drawn at random, and they
+       meet on one bank in a quarter of the cycles. With one grant per bank and
+       GC first, the host lookup then waits, and a GC stream to one bank stalls
+       the host port.
+     - medium
+     - None in A0. The throughput target is for lookups spread over the banks,
+       and the host's wait under GC priority is what ECO 2 changes in B0.
+     - ``test=random`` (seeds 1 and 2), which will print the figure beside the
+       target
+   * - The lookup table used all 9 cycles.
+     - With a band register the table took the full 9-cycle limit, leaving no
+       cycle for the B3 fallback.
+     - low
+     - The band register was removed, and the nominal latency is 8 cycles.
+     - ``test=workload`` (``lookup_latency_max``)
+   * - A repack could stop one group short.
+     - A repack that ends at the last group occupied before the update loses
+       the extents pushed into a new group, as when a segment goes from 56 to
+       58 extents.
+     - low
+     - The repack runs through the last group occupied after the update.
+     - ``test=worst_update`` (a case with that count change)
+   * - A handshake could complete as reset asserts.
+     - A ready output cleared by a synchronous reset stays high in the cycle in
+       which reset asserts, so one transfer is taken into logic in reset.
+     - low
+     - Every ready output is forced low, combinationally, while ``rst_n`` is
+       low.
+     - ``test=resets`` (reset asserted in the cycle of a handshake on each
+       port)
+   * - The ECO 2 waiting count and grant cycle were not fixed.
+     - A 3-bit count wraps before it reaches 8, and without a stated grant cycle
+       the bench has no outcome to check.
+     - low
+     - The count is 4 bits, and the interface specification, section Lookups,
+       gives the grant cycle.
+     - ``test=conflicts`` on the B0 build
+   * - Scan chains mixed the two clocks.
+     - A chain that passes from ``clk`` flops to ``ring_clk`` flops needs a
+       lockup latch at every change of clock.
+     - low
+     - Chains stay within one clock domain, 23 in ``clk`` and one in
+       ``ring_clk``.
+     - the floorplan check in CI (chains)
+   * - A lookup held for a locked segment holds its port.
+     - A lookup to a locked segment waits at the head of its port, and later
+       lookups of that port to other segments wait behind it.
+     - low
+     - None. The wait is a conflict, outside the latency bound, and is
+       reported.
+     - ``test=conflicts``

@@ -1,0 +1,552 @@
+Map engine plan
+===============
+
+Design
+------
+
+The map engine translates a 34-bit LBA into a 34-bit PPA from a cache of
+run-length extents, and applies host and garbage-collection updates to that
+cache. It is built in ASAP7 for 900 MHz at SS (``clk`` at 1.111 ns) as three
+levels: four instances of the bank partition ``l2p_bank`` (``u_bank0`` to
+``u_bank3``), one update partition ``l2p_update`` (``u_update``), and the top
+``l2p_top``, which connects them to the map cache manager. The extent, segment,
+update and stream formats are given in the interface specification, section
+Formats, and the ports of each level in its sections Top ports and Partition
+interfaces.
+
+Banks are interleaved by segment, and each bank caches 16 segments in 16 fully
+associative slots. The slot tags, the valid, dirty and pin bits, the extent
+counts and the group fences are flops. The extents are held in four 64 x 256
+SRAM macros (``fakeram7_64x256`` behind ``l2p_sram``). A lookup passes four
+bank stages (B1 to B4): tag compare, fence compare and macro address, macro read
+with the range compares and priority select, and the PPA add.
+
+The update partition holds the segment under update in a 4096-bit segment
+buffer. It searches the overlap of the update with the stored extents,
+validates a GC_MOVE against its old PPA, splits and coalesces extents, and
+repacks the segment group by group through a spill register. It then commits
+the new count and fences to the bank. A segment that would exceed 64 extents is
+rejected with FULL before anything is written.
+
+The top contains the port registers, the request crossbar with the segment lock
+table, the response crossbar and response queues, the fill and flush engines,
+the group write bus (broadcast to all banks), the group read bus (granted to one
+bank per cycle) and the register ring node. Lookups enter at the north edge,
+cross the crossbar to the bank of their segment and return through the
+response crossbar. Updates, fills and flushes reach the macros as engine
+accesses over the two group buses. Lookups have priority at a macro pair, and an
+engine access that has waited ``STARVE_CYCLES`` (4) cycles holds back further
+lookup grants to its bank.
+
+The top registers the metadata query and answer, the commit and the group read
+bus on their way between partitions. The engine accesses with the group write
+bus, their ready signals and the update partition's segment locks pass through
+top logic from one partition into another in the same cycle, and their budgets
+are given with the partition ports.
+
+Sizing
+------
+
+``EXTENTS_PER_GROUP`` (EPG) in ``l2p_pkg`` is 8. EPG may be set from 4 to 8
+after trial synthesis, and of those values only 8 and 4 divide the 64-extent
+segment and the 4096-bit slot into whole groups. Only these two are built.
+Because partitions are instantiated with no parameter override, EPG is set in
+the package alone.
+
+A slot holds 64 extents of 64 bits, which is 4096 bits at either EPG. A bank
+holds 16 slots, or 65,536 bits, which is exactly four 64 x 256 macros of 16,384
+bits. Each slot takes four words in each macro.
+
+===============================  ===========================  ===========================
+item                             EPG = 8                      EPG = 4
+===============================  ===========================  ===========================
+group width                      512 bits                     256 bits
+groups per segment               8                            16
+group index width                3                            4
+fences per slot                  8 x 14 = 112 bits            16 x 14 = 224 bits
+storage map (slot s, group g)    pair g[0], word {s, g[2:1]}  macro g[1:0], word {s, g[3:2]}
+macros read per lookup           2 (one pair)                 1
+range compares in B3             8                            4
+groups per fill or flush beat    1                            2
+update interval target           24 cycles                    48 cycles
+===============================  ===========================  ===========================
+
+At EPG = 8 the two macros of a pair are read together, the low 256 bits in the
+pair's first macro. At EPG = 4 each macro is enabled alone. The word index at
+EPG = 4 takes g[3:2] rather than g[2:1], because the latter puts group 8 on
+group 0's word (design review, R5).
+
+Cell and flop estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell counts are estimates until first synthesis. They exclude tap cells.
+The flop counts are derived from the registers listed below, at EPG = 8.
+
+==============  =========  ==========  ==========  ============  ============
+level           instances  cells each  flops each  cells in all  flops in all
+==============  =========  ==========  ==========  ============  ============
+``l2p_bank``    4          19,000      4,160       76,000        16,640
+``l2p_update``  1          21,000      6,700       21,000        6,700
+``l2p_top``     1          12,000      3,700       12,000        3,700
+total                                              109,000       27,000
+==============  =========  ==========  ==========  ============  ============
+
+Bank registers:
+
+==============================================================  =====
+register                                                        bits
+==============================================================  =====
+slot tags, 16 x 18                                              288
+valid, dirty and pin, 16 x 3                                    48
+extent counts, 16 x 7                                           112
+group fences, 16 x 8 x 14                                       1,792
+lookup stages B1 to B4 (request, hit slot, hit extent, result)  176
+metadata query and answer (fences, count, tag, slot, flags)     170
+engine access and write register (512 bits and address)         530
+return register, 2 entries x (512 + engine + group + valid)     1,036
+write acknowledge and starve count                              6
+total                                                           4,158
+==============================================================  =====
+
+At EPG = 4 the fences double to 3,584 bits and the return and write registers
+halve, which gives about 5,300 flops in a bank.
+
+Update partition registers:
+
+==============================================================  =====
+register                                                        bits
+==============================================================  =====
+requests of two updates in flight, 2 x 120                      240
+metadata of two updates (slot, count, fences, bank, hit)        252
+segment locks, 2 x (20 + valid)                                 42
+segment buffer and its tag                                      4,111
+overlap search result and edit (splits, decisions, new extent)  150
+read data register (512 bits and group)                         516
+spill register, one group plus two extents                      640
+write register (512 bits and address)                           524
+read tags in flight                                             32
+commit register                                                 127
+response and ring event registers                               48
+total                                                           6,682
+==============================================================  =====
+
+Top registers:
+
+================================================================  =====
+register                                                          bits
+================================================================  =====
+lookup port registers, 2 x 35                                     70
+update port registers, request and response                       125
+fill beat and flush beat registers, 2 x 514                       1,028
+lock table entries (fill, victim, ring)                            63
+response crossbar registers, 2 x 37                               74
+response queues, 12 entries x 35 bits x 2 ports                   840
+queue pointers and entry counts                                   28
+group read bus register (512 bits and tag)                        518
+fill and flush engine headers and states, crossbar state          110
+registers between partitions (metadata query and answer, commit)  320
+ring node (frame buffers, counters, slot command, crossing)       492
+total                                                             3,668
+================================================================  =====
+
+The scan chains follow from these counts: about 1,040 flops in each of the four
+bank chains, 1,670 in each of the four update chains, 1,170 in each of the three
+top core chains, and about 150 ``ring_clk`` flops in the ring chain. The longest
+chain shifts in about 17 us at 10 ns.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ======  ======  ====
+level           cells   flops   run
+==============  ======  ======  ====
+``l2p_bank``
+``l2p_update``
+``l2p_top``
+==============  ======  ======  ====
+
+Floorplan
+---------
+
+The die is about 520 x 260 um (2:1). A spine of top logic about 164 um wide runs
+north to south through the middle. Banks 0 and 1 sit west of it, bank 0 to the
+north, and banks 2 and 3 east of it, bank 2 to the north. The update partition
+sits at the south end of the spine. Channels between facing partition edges are
+12 um, which is the upper limit, and the spine is the top's own placement
+region. The outlines below come from the utilization estimate further down, and
+the outlines at RTL freeze come from the measured areas.
+
+==============  ===========  =============  ===========  ===========
+partition       size (um)    lower left     orientation  port edge
+==============  ===========  =============  ===========  ===========
+``u_bank0``     170 x 120    (8, 136)       MX           east
+``u_bank1``     170 x 120    (8, 4)         R0           east
+``u_bank2``     170 x 120    (342, 136)     R180         west
+``u_bank3``     170 x 120    (342, 4)       MY           west
+``u_update``    140 x 56     (190, 4)       R0           north
+==============  ===========  =============  ===========  ===========
+
+In its own view a bank has its port edge on the east and its ports toward the
+north end. The orientations above turn each port edge toward the spine and group
+the ports of all four banks toward the die's mid-height. Buses leave the spine
+only horizontally into a bank's port edge, and no bus runs along a channel. The
+update partition's ports are on its north edge, facing the crossbar, the lock
+table, the fill and flush engines and the two group buses, which sit in the
+spine between the north pins and the update partition.
+
+Pins
+~~~~
+
+All wide interfaces sit on the spine's north edge, west to east in the map
+cache manager's order. They are placed on M5 and M7.
+
+==============  =====  ==============
+interface       pins   edge length
+==============  =====  ==============
+host lookup     73     9 um
+fill            515    65 um
+update          127    16 um
+flush           515    65 um
+GC lookup       73     9 um
+total           1,303  164 um
+==============  =====  ==============
+
+The 1,303 pins over 164 um are one pin per 0.126 um, or about one in three M5
+tracks (0.048 um pitch) if all were on M5. The ring pins are on the west edge at
+mid-height and reach the ring node through the channel between banks 0 and 1.
+The scan pins are on the south edge.
+
+A bank has 1,445 signal pins (736 in, 709 out). On M4 and M6 an 80 um stretch of
+its port edge offers about 2,900 tracks, of which the pins take about half. The
+update partition has 1,537 signal pins on its 140 um north edge, which offers
+about 6,800 tracks on M3 and M5, of which the pins take about 23%.
+
+Inside a bank
+~~~~~~~~~~~~~
+
+The macro's signal pins are all on its left edge in R0, on M4. The four macros
+form two facing pairs, pair 0 at the south edge and pair 1 at the north edge
+(bank's own view). In each pair the left macro is mirrored about y (MY) and
+placed flush with the west edge, and the right macro stays in R0, so both pin
+edges face a column of compare logic about 40 um wide between them (design
+review, R8). The macros sit flush with the bank's outer edges, because rows
+narrower than 14 um get no taps. The east region, about 64 um wide, holds the
+tags, fences, counts and port logic next to the port edge. The buses between
+the port edge and the compare column cross the right-hand macros on M5 and M6.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route M1 to M6 with their supply pins on M6. The top routes M1 to
+M7 and crosses a partition only on M7.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area. We take
+each macro at 1,556 um2 (33.25 x 46.8 um from the LEF, rather than the 1,517 um2
+in the Liberty file), a scan flop at 0.365 um2 (``SDFHx1_ASAP7_75t_R``), any
+other cell at 0.10 um2 on average, and tap and end cells at 0.029 um2, about
+nine per row in a bank and eight in the update partition. These averages are
+estimates until first synthesis (design review, R11).
+
+===================================  ==============  ==============
+quantity                             bank            update
+===================================  ==============  ==============
+macros                               6,224 um2       0
+flops                                1,516 um2       2,442 um2
+other cells                          1,484 um2       1,430 um2
+tap cells                            117 um2         48 um2
+total                                9,341 um2       3,920 um2
+target utilization                   46%             50%
+core area needed                     20,307 um2      7,840 um2
+outline                              170 x 120 um    140 x 56 um
+utilization at that outline          45.8%           50.0%
+===================================  ==============  ==============
+
+At the earlier outlines of 170 x 117 um and 140 x 43 um the same estimate gives
+47.0% and 65%. The top's 12,000 cells (about 2,200 um2) spread over about
+30,000 um2 of spine, because the spine's width is set by its wires, not by its
+cells. The whole die holds about 43,000 um2 of cells and macros, or 32%.
+
+Whitespace is kept for the B0 changes beside the coalesce logic in the update
+partition and beside the request crossbar in the top. An ECO adds at most 300
+cells, which is at most 110 um2 even if all were flops. A partial
+placement blockage of about 220 um2 at 50% density is placed in each spot, which
+keeps that much room free.
+
+Clocking and resets
+-------------------
+
+===============  ==========  ========  ===============================================
+clock            func        shift     note
+===============  ==========  ========  ===============================================
+``clk``          1.111 ns    10 ns     core, all levels
+``ring_clk``     10 ns       10 ns     ring side of the ring node, asynchronous to clk
+===============  ==========  ========  ===============================================
+
+The clock uncertainty is 35 ps for setup and 8 ps for hold. Setup is timed at
+SS (0.63 V, 100 C), and hold at both SS and FF.
+
+The SRAM clock pins get their own branch of the clock tree, built with a lower
+insertion delay than the flops of the bank (design review, R10). The macro has a
+50 ps hold on its inputs, and a flop's clock-to-output at FF is as low as 29 ps
+with derate. With the branch early by about 60 ps at FF, the macro inputs keep
+about 60 + 29 - 50 - 8 = 31 ps of hold margin (an estimate, because the
+macro's hold rests on the typical-only SRAM model). A clock buffer takes
+about 74 ps at SS and 38 ps at FF, and the same 1.6 buffer delays come to about
+115 ps at SS. The early branch gives those 115 ps up on the address, enable and
+write data paths into the macros (stage B2 and the engine writes), and the read
+path in B3 gains them.
+
+Clock gates are ``ICGx2_ASAP7_75t_R`` behind ``l2p_icg``, with ``scan_en`` on
+their test enable, which opens the gates in shift. They gate the slot
+metadata of each slot, the bank's write and return registers, the segment
+buffer by group, and the spill, read and write registers of the update
+partition. A flop that reset clears is either ungated or has the reset in its
+gate's enable (design review, R6).
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+``l2p_rst_sync`` in their own clock. The crossing flops of the ring node are
+cleared by either reset, and each reset therefore also has a synchronizer into
+the other clock. Datapath flops reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The partitions take the top's synchronized core
+reset. Ring commands and reads cross between the clocks by request and
+acknowledge toggles through two-flop synchronizers (``l2p_sync``), with the data
+sampled from held registers. The minimum reset lengths (40 ns for each reset)
+and what a reset of one clock alone does are given in the interface
+specification, section Resets.
+
+Scan chains stay within one clock domain to avoid lockup latches, and no chain
+ends on the first stage of a synchronizer. There are 24 chains: four in each
+bank, four in the update partition, three in the top's ``clk`` domain and one in
+its ``ring_clk`` domain.
+
+Timing budgets
+--------------
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+A lookup without conflict has its response valid in cycle 8, counting the cycle
+of its request transfer as cycle 0. The limit is 9 cycles, and the ninth is held
+in reserve either for the B3 fallback (register the group read and move the
+priority select into the next stage) or for one wire register.
+
+=====  =========  =======================================================================
+cycle  level      work, ending in the register named
+=====  =========  =======================================================================
+0      top        request transfer into the port register
+1      top        request crossbar and lock check, into the bank input register
+2      bank       B1, 16-way tag compare
+3      bank       B2, fence select and compare, group index, macro address at the edge
+4      bank       B3, macro read, range compares, priority select of the hit extent
+5      bank       B4, PPA = base + offset - start, into the bank output register
+6      top        response crossbar register
+7      top        response queue
+8      top        ``*_rsp_valid`` is high
+=====  =========  =======================================================================
+
+The response queue holds 12 entries per port. An entry freed in cycle 8 is seen
+by the registered ready in cycle 9, so 9 entries keep one lookup per cycle
+moving at 8 cycles of latency, and 10 entries at 9 cycles. The other two cover
+lookups that waited in the crossbar.
+
+B3 and B2 at SS
+~~~~~~~~~~~~~~~
+
+Stage B3 holds the most logic of the lookup path, and B2 has the least slack
+because it pays for the early SRAM clock. The figures below are estimates. The
+macro figures rest on the typical-only SRAM model, and the logic figures assume
+about 35 ps per gate level and 1 ps per um of buffered wire at SS.
+
+==========================================================  =====
+B3, macro clock to B3 register                              ps
+==========================================================  =====
+cycle                                                       1,111
+SRAM clock early                                            +115
+setup uncertainty                                           -35
+B3 register setup                                           -40
+available                                                   1,151
+macro clock-to-output, 218 typical + 10% derate             240
+wire from the macro pins into the compare column            60
+pair select                                                 35
+range compares (offset - start against length_m1, 14 bits)  350
+priority select and 64-bit 8:1 extent select                175
+5% OCV on the logic                                         30
+used                                                        890
+slack                                                       261
+==========================================================  =====
+
+Without the early SRAM clock, B3 would keep 146 ps.
+
+=========================================================  =====
+B2, B1 register to macro address pins                      ps
+=========================================================  =====
+cycle                                                      1,111
+SRAM clock early                                           -115
+setup uncertainty                                          -35
+macro address setup                                        -50
+available                                                  911
+clock-to-output of the B1 register                         110
+fence select of the hit slot, 16:1 over 112 bits           175
+eight 14-bit fence compares                                210
+group index (last fence at or below the offset)            105
+lookup or engine address select                            70
+wire from the fence flops to the macro pins, about 100 um  100
+5% OCV on the logic                                        33
+used                                                       803
+slack                                                      108
+=========================================================  =====
+
+B1 (tag compare) and B4 (a 34-bit add) are short by comparison and are not
+budgeted here.
+
+Top ports
+~~~~~~~~~
+
+The external delays below are the limits of the top
+(``signoff/l2p_top.limits.toml``). The port registers sit within about 20 um of
+their pins.
+
+==================  ========  =========  ===================  ====================
+interface           input     output     left for an input    left for an output
+==================  ========  =========  ===================  ====================
+lookup, update      550 ps    500 ps     526 ps               576 ps
+fill, flush         450 ps    450 ps     626 ps               626 ps
+ring                4 ns      4 ns       5.97 ns              5.97 ns
+==================  ========  =========  ===================  ====================
+
+"Left" is the period less the external delay and the 35 ps uncertainty. It
+covers the pin wire and setup of an input, and the clock-to-output and pin wire
+of an output.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A flop-to-flop path that crosses a partition edge is split between the top
+and the partition, and one that passes through the top from one partition into
+another is split three ways. The split below is estimated from the distances in
+the floorplan, with 110 ps of clock-to-output, 40 ps of setup and the wire and
+gate figures used above. A partition's share is what its constraints give it,
+and the top gets the rest of the 1,076 ps left after uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - path
+     - top side (estimate)
+     - partition side (estimate)
+     - budget at the partition pin
+   * - lookup request, from the top's port register through the lock check
+       and crossbar to the bank input register (``lk_*``)
+     - 760 ps (clock-to-output, about 10 gate levels, up to 300 um from the
+       far north pins to a bank)
+     - 80 ps (40 um to the B1 register, setup)
+     - input delay 880 ps, bank keeps 196 ps
+   * - other partition inputs, from a top register
+     - 260 ps (clock-to-output, up to 150 um)
+     - 290 ps (up to 180 um inside a bank, two gate levels, setup)
+     - input delay 500 ps, partition keeps 576 ps
+   * - partition outputs that end in a top register
+     - 295 ps (up to 150 um, a three-level bus select, setup)
+     - 290 ps (clock-to-output, up to 180 um)
+     - output delay 550 ps, partition keeps 526 ps
+   * - engine access and write data from the update partition to a bank
+       (``eng_*``, ``wbus_data``), and ``eng_ready`` back
+     - 250 ps (a two-level select, up to 180 um to the far bank)
+     - launching side 130 ps (clock-to-output, 20 um), capturing side 220 ps
+       (up to 180 um, setup)
+     - output delay 820 ps (keeps 256 ps), input delay 720 ps (keeps 356 ps),
+       top keeps 464 ps
+   * - update lock (``lock_*``) and a bank's ``eng_starve``, through the lock
+       check and crossbar to a bank input register
+     - 570 ps (about 10 gate levels, up to 220 um)
+     - 130 ps in the launching partition, 80 ps in the bank
+     - output delay 820 ps (keeps 256 ps), bank input delay 880 ps (keeps
+       196 ps), top keeps 624 ps
+
+Update
+------
+
+An update runs through these steps, in acceptance order:
+
+#. Metadata. The segment's bank is queried by tag with the pin set, and answers
+   with hit, slot, count and fences. A pinned slot is not refilled, flushed,
+   cleaned or invalidated until the update commits (design review, R1).
+#. Overlap search. The groups from the first one the range meets to the last
+   occupied one are read into the segment buffer, or taken from it when the
+   previous update was to the same slot. The GC_MOVE check, the splits, the
+   coalesce decisions and the change in extent count are worked out, and FULL
+   or STALE is decided, before anything is written. A WRITE or TRIM adds at
+   most two extents, so on a segment of at most 62 extents it cannot overflow
+   and the repack need not wait for the search to end.
+#. Lock and drain. The segment is locked in the cycle after acceptance, and
+   nothing is written to the bank for ``LOCK_DRAIN_CYCLES`` (6) cycles. The
+   lock check sees the lock in the first cycle t in which it is set, so the
+   last lookup to pass is checked in cycle t - 1 and reads its macro by cycle
+   t + 2. The update's first write transfer comes in cycle t + 6 at the
+   earliest and reaches a macro at least two cycles later.
+#. Repack. Each group from the first one edited through the last one occupied
+   after the update is merged with the edit and the spill register in one cycle
+   and written back. The spill register holds at most one group plus the two
+   extents that an edit can add.
+#. Commit. After every write of the update is acknowledged, the new fences,
+   count and dirty bit are sent to the bank (design review, R3).
+#. Unpin, unlock and respond. The pin is kept when the next update holds the
+   same slot. The lock is released in the cycle after the commit transfer, and
+   the response is sent in acceptance order.
+
+A second update is accepted while the first waits for its write acknowledges
+and commit, so at most two are in flight. The second one's metadata query and
+overlap search run during that wait. It may refill the segment buffer once the
+first one's last write has been issued. When both are to the same segment, the
+second starts from the buffer, which already holds the first one's result, and
+it commits after the first.
+
+With no lookup on the updated bank, a new update must start within 3 cycles per
+group of the previous start, which is 24 cycles at EPG = 8 and 48 at EPG = 4.
+The worst cases are an edit in group 0 of a 64-extent segment, a GC_MOVE over
+every group, and back-to-back updates to one segment. Bench run
+``test=worst_update`` will run them and print ``update_interval_max``.
+
+Update cycle table
+~~~~~~~~~~~~~~~~~~
+
+This table is filled from the cycle count of the update partition for each of
+the three worst cases above.
+
+Power and IR drop
+-----------------
+
+Each SRAM macro is counted at 3 mW. A bank's macros take 12 mW (about 19 mA at
+0.63 V) and all 16 take 48 mW. The power of the logic will be taken from the
+activity of bench run ``test=workload``.
+
+The static IR drop limit of 3% per rail is split into 1.0% for the top and 2.0%
+for each partition, because the drops of the levels add.
+
+* Partitions have M1 and M2 rails along the rows, and M5 and M6 straps with
+  their supply pins on M6. The M5 straps run over each macro and drop to its M4
+  supply stripes.
+* The top has the same rails and straps in the spine, and M7 straps across the
+  die that land on the partitions' M6 supply pins.
+
+B0 changes
+----------
+
+Both changes belong to the B0 stepping, and A0 ships without them. After
+freeze the floorplan, pins, power grid and clock tree stay fixed. Each change
+adds or moves at most 300 cells, and its flops join existing clock leaves and
+existing scan chains.
+
+* ECO 1 (update partition). Two extents are coalesced only when they lie in
+  one flash superblock, that is when PPA[33:20] of both are equal. The new term
+  enters the coalesce decision, which is registered one stage before it drives
+  the shift select, so the repack cycle gains no gate level. We estimate two
+  14-bit equality compares and about 50 cells, with no new flop.
+* ECO 2 (top). A host lookup that has waited 8 cycles wins its bank over a GC
+  lookup. A 4-bit waiting count sits at the head of the host port, and the
+  exact grant cycle is given in the interface specification, section Lookups.
+  We estimate 4 flops and about 40 cells.
