@@ -253,11 +253,16 @@ The ring carries 6-byte frames, one byte per ``ring_clk`` cycle with
 ``ring_in_valid`` high for all six. Byte 0 is {node[7:4], op[3:0]}, byte 1 the
 register address, bytes 2 to 5 the 32-bit data, least significant byte first.
 The map engine is node 2. A frame for another node passes to ``ring_out_*``
-one cycle later, unchanged. A frame for node 2 with op 1 (read) or op 2
+unchanged, one cycle later on an idle ring and up to seven cycles later while
+an answer frame drains a six-byte pass-through buffer. A frame for node 2 with op 1 (read) or op 2
 (write) is taken off the ring and answered by a frame with the same node and
 address and op 9 (read data), 10 (write done) or 15 (not ready, the core is in
-reset). Frames for node 2 with other ops are dropped. A pass-through frame
-is never split by an answer frame.
+reset). Answers carry data 0 for ops 10 and 15. Frames for node 2 with
+other ops are dropped, and so is a request for node 2 that arrives while an
+earlier one has not been answered in full, so the ring master waits for each
+answer. A pass-through frame is never split by an answer frame. With an idle
+ring the answer starts 6 ``ring_clk`` cycles after the request's last byte
+(3 for op 15).
 
 =======================  ===  ================================================================
 address access register
@@ -279,7 +284,8 @@ address access register
 Counters wrap at 2^32. Clean writes a valid dirty slot back on ``flush_*``
 and clears its dirty bit, and does nothing to a clean or invalid slot.
 Invalidate clears the slot's valid bit, dirty or not. A command written while
-one is busy is dropped. Reads of other addresses return 0 and writes to them
+one is busy is dropped, and so is a command with op 0 or 3 (both are still
+answered 10). The done count wraps at 2^16. Reads of other addresses return 0 and writes to them
 do nothing.
 
 Resets
@@ -307,9 +313,15 @@ The crossing flops on both sides are cleared by either reset, each released
 by a synchronizer in its own domain, so a reset of one side never creates or
 repeats a command.
 
-Minimum reset lengths: ``rst_n`` low for 40 ns (four ``ring_clk`` cycles, so
-the ring side sees the core reset), and ``ring_rst_n`` low for 40 ns. Both
-may be asserted together, in any order.
+A core reset that meets a ring request in flight answers it with op 15,
+even when the command ran just before the reset, so op 15 after a write means
+the command is not known to be done and firmware reads 0x28 again.
+
+Minimum reset lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for
+40 ns. Both may be asserted together, in any order. The crossing flops clear
+asynchronously, and every synchronizer holds its reset for two edges of its
+own clock after release, so 40 ns covers four ``ring_clk`` edges, which is
+more than any synchronizer or handshake that either reset clears needs.
 
 Partition interfaces
 --------------------
