@@ -6,9 +6,10 @@ run-length extents, and applies updates to that cache. It is built as four
 bank partitions (``l2p_bank``), one update partition (``l2p_update``) and the
 top (``l2p_top``). This document gives what is seen at the ports of each
 level and in the ring registers, with the outcome wherever two requests meet
-on one address or resource. Sizes come from ``l2p_pkg``. All figures are for
-``EXTENTS_PER_GROUP`` (EPG) = 8 unless stated; at EPG = 4 a group is 256 bits
-and a segment has 16 groups.
+on one address or resource. Sizes come from ``l2p_pkg``. The design is built with
+``EXTENTS_PER_GROUP`` (EPG) = 4, so a group is 256 bits and a segment has 16
+groups. It also builds at EPG = 8 (512-bit groups, 8 groups), and figures
+for that size are marked.
 
 Formats
 -------
@@ -148,8 +149,12 @@ find ``*_rsp_ready`` low stay in the queue, and the port stops accepting once
 every entry is taken or promised.
 
 A lookup to segment S of bank k with no conflict reaches ``*_rsp_valid``
-8 cycles after its request transfer (the cycle of the transfer is cycle 0,
-``*_rsp_valid`` is first high in cycle 8). A lookup is in conflict, and may
+8 cycles after its request transfer. The transfer is cycle 0. The request
+waits in the port's head register, is checked against the locks and granted
+in cycle 1, drives ``lk_valid`` in cycle 2, returns on ``lk_rsp_valid`` in
+cycle 7 and is written into the response queue, whose head register drives
+``*_rsp_valid`` from cycle 8. Each port buffers two requests, and
+``*_req_ready`` comes from a register. A lookup is in conflict, and may
 take longer, when it waits for a lock on its segment, for the other lookup
 port on the same bank, or behind an earlier lookup of its port that waits.
 
@@ -180,16 +185,21 @@ slot still pinned (``md_rsp_pinned`` = 1), so the slot cannot have been
 invalidated and refilled in between. A commit is not sent while a later
 update's metadata answer is outstanding, and it carries ``cm_unpin`` = 0 when
 that answer names the same slot. An update answered STALE or FULL unpins its
-slot with a commit that carries the unchanged count and fences. MISS sends no
-commit.
+slot with a commit that carries the unchanged count and fences, which also
+marks the slot dirty. MISS sends no commit. RANGE takes no lock and sends no
+query.
+
+The top holds one update in its port register, so ``upd_req_ready`` is high
+at most every other cycle, and the update response passes through one
+register.
 
 An engine access that waits behind lookups on its macro pair is issued at
 most ``STARVE_CYCLES`` + 3 = 7 cycles after it first waits: 4 cycles of
 counting and 3 for the lookups already past the crossbar.
 
 Update interval: with no lookup on the updated bank, the update partition
-starts a new update within 3 cycles per group of the previous start (24
-cycles at EPG = 8) in the worst cases, which are an edit in group 0 of a
+starts a new update within 3 cycles per group of the previous start (48
+cycles at EPG = 4, 24 at EPG = 8) in the worst cases, which are an edit in group 0 of a
 64-extent segment, a GC_MOVE over every group, and back-to-back updates to
 one segment. The plan gives the cycle table.
 
@@ -221,14 +231,14 @@ segment at a time. ``flush_tvalid`` is held, with data stable, until
 Ordering rules
 ~~~~~~~~~~~~~~
 
-===========================================================================================  =========================================================
+===========================================================================================  ======================================================================
 requests meeting                                                                             outcome
-===========================================================================================  =========================================================
+===========================================================================================  ======================================================================
 lookup and update on one segment                                                             a lookup accepted after the update's response sees the
                                                                                              update; one accepted while the update is in flight
                                                                                              sees the old or the new mapping of its LBA, never a mix
 lookup and fill on one segment                                                               a lookup accepted after the fill's last beat sees the
-                                                                                             filled segment; before it, hit = 0 or the old data
+                                                                                             filled segment; before it, hit = 0, the old data or the filled segment
 lookup and eviction                                                                          a lookup to the victim returns the old mapping or hit = 0
 lookup and ring invalidate                                                                   the old mapping or hit = 0
 update and fill on one slot                                                                  the slot is pinned from the update's metadata query to
@@ -244,7 +254,7 @@ two updates                                                                     
 two fills                                                                                    one at a time, in stream order
 fill and ring command on one bank                                                            one at a time, in the order they started; a ring command
                                                                                              waits for a fill in progress and the reverse
-===========================================================================================  =========================================================
+===========================================================================================  ======================================================================
 
 Register ring
 -------------

@@ -157,13 +157,25 @@ chain shifts in about 17 us at 10 ns.
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============  ======  ======  ====
-level           cells   flops   run
-==============  ======  ======  ====
-``l2p_bank``
-``l2p_update``
-``l2p_top``
-==============  ======  ======  ====
+Each level was synthesized at both sizes with the project's Yosys script
+(``flow/synth.tcl``, RVT at SS, partitions as black boxes at the top). The
+counts are of mapped cells, macros and clock gates included, before scan and
+placement repair. The run is recorded in ``runs/r01_epg_choice.rst``.
+
+==============  =============  =============  =========  ===============
+level           cells, EPG 8   cells, EPG 4   plan       flops, EPG 4
+==============  =============  =============  =========  ===============
+``l2p_bank``    14,857         16,266         19,000     6,038
+``l2p_update``  32,468         24,647         21,000     6,103
+``l2p_top``     14,087         14,058         12,000     4,011
+all levels      105,983        103,769        109,000
+==============  =============  =============  =========  ===============
+
+We set ``EXTENTS_PER_GROUP`` to 4. Both sizes land within 5% of the planned
+total, but at EPG 4 each partition comes nearer its own figure (the update
+partition by 8,000 cells), the group buses that converge on the spine halve
+to 256 bits, and the repack funnel shrinks. The cost is the update occupancy,
+which doubles to 3 cycles per group over 16 groups (48 cycles).
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@
 package l2p_pkg;
 
   // SIZING
-  localparam int EXTENTS_PER_GROUP = 8;
+  localparam int EXTENTS_PER_GROUP = 4;
   localparam int SEGMENT_EXTENTS = 64;
   localparam int GROUPS = SEGMENT_EXTENTS / EXTENTS_PER_GROUP;
   localparam int GROUP_IDX_W = $clog2(GROUPS);
