@@ -1,0 +1,45 @@
+# LIBRARIES
+set vts {RVT LVT SLVT}
+set corners {slow fast}
+set macros {fakeram7_64x256}
+
+# CONSTRAINTS
+set sdc_file constraints/l2p_bank/func.sdc
+
+# FLOORPLAN
+# The outline keeps the plan's 170 x 117 um proportions and takes its area from the netlist.
+set utilization 0.46
+set repair_allowance 0.10
+set aspect [expr {117.0 / 170.0}]
+set compare_column 24.0
+set macro_halo 2.0
+set tap_distance 25
+set top_layer M6
+set pin_layers {M4 M6}
+set supply_pin_layer M6
+
+# Port groups from north to south along the east edge, in the order that data moves through the bank.
+set port_order {
+  clk rst_n
+  lk_valid lk_port lk_tag* lk_offset*
+  lk_rsp_*
+  md_valid md_by_slot md_pin md_tag* md_slot*
+  md_rsp_*
+  meta_*
+  eng_valid eng_ready eng_write eng_id* eng_slot* eng_group*
+  wbus_data*
+  wack_*
+  rd_valid rd_id* rd_group* rd_data* rd_grant
+  eng_starve
+  scan_en scan_in* scan_out*
+}
+
+# PLACEMENT
+set place_density 0.62
+set scan_enable_port scan_en
+set slvt_limit 0.28
+
+# CHECKS
+set modes {func constraints/l2p_bank/func.sdc shift constraints/l2p_bank/shift.sdc}
+set macro_orientations {R0 MY}
+set free_enable_modes {shift}
