@@ -16,3 +16,23 @@ help:
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/levels.mk
+
+# CI
+# The function checks need only the sources; the flow runs the bank through global placement and the other
+# levels through synthesis, for the early sign-off of each level's constraints.
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: test ci-function-% ci-early-%
+test:
+	$(MAKE) -k -j6 $(addprefix ci-function-,$(LEVELS)) ci-place-l2p_bank check-floorplan-bad-l2p_bank \
+	  $(addprefix ci-early-,$(LEVELS))
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out build/ci/$*-function
+
+ci-early-l2p_bank: build/l2p_bank/3_place.odb
+	signoff run signoff/l2p_bank.toml --early $< --out build/ci/l2p_bank-early
+
+ci-early-%: build/%/1_synth.v
+	signoff run signoff/$*.toml --early $< --out build/ci/$*-early

@@ -81,7 +81,9 @@
  "spec": "doc/interface.rst",
  "model": "tb/l2p_ref_pkg.sv",
  "macros": [
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "l2p_bank",
+  "l2p_update"
  ],
  "platform": "asap7",
  "flow": {

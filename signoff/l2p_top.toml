@@ -9,6 +9,16 @@ odb = "build/l2p_top/3_place.odb"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "l2p_bank"
+lef = "build/l2p_bank/views/l2p_bank.lef"
+lib = { slow = "build/l2p_bank/views/l2p_bank_slow.lib", fast = "build/l2p_bank/views/l2p_bank_fast.lib" }
+
+[[macro]]
+name = "l2p_update"
+lef = "build/l2p_update/views/l2p_update.lef"
+lib = { slow = "build/l2p_update/views/l2p_update_slow.lib", fast = "build/l2p_update/views/l2p_update_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l2p_top/func.sdc"]
@@ -22,3 +32,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["host_*", "gc_*", "upd_*", "scan_in*", "scan_out*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.50]

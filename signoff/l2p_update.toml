@@ -18,3 +18,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# Partition port budgets, from the top floorplan (constraints/l2p_update/budget.tcl)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["md_rsp_*", "wack_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["rd_valid", "rd_group*", "rd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = ["lock_*", "md_valid", "md_bank*", "md_tag*", "eng_valid", "eng_write", "eng_bank*", "eng_slot*", "eng_group*", "cm_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "eng_wdata*"
+modes = ["func"]
+output_ns = [0.0, 0.825]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

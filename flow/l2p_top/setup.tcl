@@ -1,0 +1,52 @@
+# LIBRARIES
+set vts {RVT LVT SLVT}
+set corners {slow fast}
+set macros {}
+set partitions {l2p_bank l2p_update}
+
+# CONSTRAINTS
+set sdc_file constraints/l2p_top/func.sdc
+
+# FLOORPLAN
+# Partitions sit 8 um in from the die's west and east edges and 4 um from its north and south edges, with 12 um
+# channels between facing edges. The spine's width is the update partition's and its two channels.
+set edge_margin_x 8.0
+set edge_margin_y 4.0
+set channel 12.0
+set tap_distance 25
+set top_layer M7
+set supply_pin_layer M7
+
+# Banks by instance, with the orientation that turns each port edge toward the spine and its ports toward the
+# die's mid-height.
+set bank_places {
+  u_bank0 {west north MX}
+  u_bank1 {west south R0}
+  u_bank2 {east north R180}
+  u_bank3 {east south MY}
+}
+
+# Port groups from west to east along the spine's north edge, in the map cache manager's order.
+set north_order {
+  host_req_* host_rsp_*
+  fill_*
+  upd_req_* upd_rsp_*
+  flush_*
+  gc_req_* gc_rsp_*
+}
+set west_order {ring_clk ring_rst_n ring_in_* ring_out_*}
+set south_order {clk rst_n scan_en scan_in* scan_out*}
+
+# Registers at the head of the request crossbar and its bank input registers, where the host waiting count goes.
+set crossbar_patterns {host_head_* gc_head_* lk_valid* lk_port*}
+set whitespace_area 220.0
+set whitespace_density 50
+
+# PLACEMENT
+set place_density 0.35
+set scan_enable_port scan_en
+set slvt_limit 0.28
+
+# CHECKS
+set modes {func constraints/l2p_top/func.sdc shift constraints/l2p_top/shift.sdc}
+set free_enable_modes {shift}
