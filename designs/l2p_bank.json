@@ -55,9 +55,7 @@
    "tb/l2p_tb_types_pkg.sv",
    "tb/l2p_tb.sv"
   ],
-  "inc": [
-   "tb"
-  ],
+  "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
@@ -67,7 +65,7 @@
    "+test=random +seed=2",
    "+test=fill_edges",
    "+test=conflicts",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ring",
    "+test=ring_resets"
   ],
