@@ -100,11 +100,10 @@ module l2p_update
   logic                      search_clear;
   logic                      search_preset;
   logic [GROUP_IDX_W-1:0]    search_preset_group;
-  logic                      search_fire;
+  logic                      search_load;
   logic                      search_from_read;
   logic [GROUP_IDX_W-1:0]    search_group;
   logic [COUNT_W-1:0]        search_count;
-  logic [GROUP_W-1:0]        search_data;
   logic [OFFSET_W-1:0]       range_first;
   logic [OFFSET_W-1:0]       range_last;
   logic                      range_first_nonzero;
@@ -192,7 +191,7 @@ module l2p_update
     .search_clear         (search_clear),
     .search_preset        (search_preset),
     .search_preset_group  (search_preset_group),
-    .search_fire          (search_fire),
+    .search_load          (search_load),
     .search_from_read     (search_from_read),
     .search_group         (search_group),
     .search_count         (search_count),
@@ -232,9 +231,45 @@ module l2p_update
     .update_valid_from    (update_valid_from)
   );
 
-  // SEARCH SOURCE
-  assign search_data = search_from_read ? rd_data : side_data;
+  // SEARCH STAGE REGISTER
+  // Holds a group from the read bus or from the buffer for one search cycle, and is the read data register on
+  // the way into the buffer.
+  logic                      stage_valid_q;
+  logic                      stage_read_q;
+  logic [GROUP_IDX_W-1:0]    stage_group_q;
+  logic [GROUP_W-1:0]        stage_data_q;
+  logic                      stage_clk;
+  logic                      read_arrival;
+
   assign side_group = back_side_request ? back_side_group : search_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= search_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_load) begin
+      stage_read_q <= search_from_read;
+      stage_group_q <= search_from_read ? rd_group : search_group;
+    end
+  end
+
+  l2p_icg u_stage_icg (
+    .clk         (clk),
+    .enable      (search_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data_q <= search_from_read ? rd_data : side_data;
+  end
+
+  assign read_arrival = stage_valid_q && stage_read_q;
 
   l2p_update_search u_search (
     .clk              (clk),
@@ -242,9 +277,9 @@ module l2p_update
     .clear            (search_clear),
     .preset           (search_preset),
     .preset_group     (search_preset_group),
-    .fire             (search_fire),
-    .group_index      (search_group),
-    .group_data       (search_data),
+    .fire             (stage_valid_q),
+    .group_index      (stage_group_q),
+    .group_data       (stage_data_q),
     .count            (search_count),
     .first            (range_first),
     .last             (range_last),
@@ -278,9 +313,9 @@ module l2p_update
   logic [GROUP_W-1:0]        buffer_data;
 
   // The repack holds off in a cycle with read data, so one write port serves both
-  assign buffer_write = rd_valid || write_grant;
-  assign buffer_group = rd_valid ? rd_group : write_group;
-  assign buffer_data = rd_valid ? rd_data : merge_data;
+  assign buffer_write = read_arrival || write_grant;
+  assign buffer_group = read_arrival ? stage_group_q : write_group;
+  assign buffer_data = read_arrival ? stage_data_q : merge_data;
 
   l2p_update_buffer u_buffer (
     .clk         (clk),
@@ -299,7 +334,7 @@ module l2p_update
     .rst_n              (rst_n),
     .handoff            (handoff),
     .chain_accept       (chain_accept),
-    .read_arrival       (rd_valid),
+    .read_arrival       (read_arrival),
     .update_opcode      (update_opcode),
     .update_lba         (update_lba),
     .update_new_ppa     (update_new_ppa),
@@ -444,7 +479,7 @@ module l2p_update
 
 `ifndef SYNTHESIS
   // Read data arrives for the group the search expects next
-  assert property (@(posedge clk) disable iff (!rst_n) rd_valid |-> search_fire && search_from_read && (rd_group == search_group));
+  assert property (@(posedge clk) disable iff (!rst_n) rd_valid |-> search_load && search_from_read && (rd_group == search_group));
 
   // Responses leave in acceptance order
   logic [LBA_W-1:0] order_lba [4];

@@ -119,54 +119,22 @@ module l2p_update_back
   // UPDATE REGISTERS
   logic [3:0]          opcode_q;
   logic [LBA_W-1:0]    lba_q;
-  logic [PPA_W-1:0]    new_ppa_q;
   logic                pinned_q;
   logic [COUNT_W-1:0]  count_q;
   logic                lock_index_q;
   logic                locked_q;
-  logic [OFFSET_W-1:0] first_q;
-  logic [OFFSET_W-1:0] last_q;
-  logic [COUNT_W-1:0]  before_q;
-  logic [COUNT_W-1:0]  overlap_q;
-  logic                left_found_q;
-  logic                left_overlaps_q;
-  logic                left_match_q;
-  extent_t             left_extent_q;
-  logic [OFFSET_W-1:0] left_finish_q;
-  logic                right_found_q;
-  logic                right_overlaps_q;
-  logic                right_match_q;
-  extent_t             right_extent_q;
-  logic [OFFSET_W-1:0] right_finish_q;
-  logic                cover_ok_q;
   logic                next_chain_q;
 
   always_ff @(posedge clk) begin
     if (handoff) begin
       opcode_q <= update_opcode;
       lba_q <= update_lba;
-      new_ppa_q <= update_new_ppa;
       pinned_q <= update_pinned;
       count_q <= update_count;
       back_slot <= update_slot;
       write_bank <= update_bank;
       lock_index_q <= update_lock_index;
       back_valid_from <= update_valid_from;
-      first_q <= range_first;
-      last_q <= range_last;
-      before_q <= before_count;
-      overlap_q <= overlap_count;
-      left_found_q <= left_found;
-      left_overlaps_q <= left_overlaps;
-      left_match_q <= left_match;
-      left_extent_q <= left_extent;
-      left_finish_q <= left_finish;
-      right_found_q <= right_found;
-      right_overlaps_q <= right_overlaps;
-      right_match_q <= right_match;
-      right_extent_q <= right_extent;
-      right_finish_q <= right_finish;
-      cover_ok_q <= cover_first && cover_last && !cover_gap && !cover_mismatch;
     end
   end
 
@@ -179,9 +147,10 @@ module l2p_update_back
   assign response_opcode = opcode_q;
   assign response_lba = lba_q;
 
-  // EDIT DECISION
+  // EDIT TERMS
+  // Worked out in the handoff cycle from the search result and registered for the decision
   logic               is_gc;
-  logic               stale;
+  logic               cover_ok;
   logic               insert_new;
   logic               left_fragment;
   logic               right_fragment;
@@ -191,13 +160,63 @@ module l2p_update_back
   logic               keep_right;
   logic               absorb_left;
   logic               absorb_right;
-  logic [COUNT_W-1:0] replace_start;
-  logic [COUNT_W-1:0] removed;
-  logic [1:0]         inserted;
-  logic [WIDE_W-1:0]  grown;
+  logic [OFFSET_W-1:0] right_start;
+
+  assign is_gc = update_opcode == OP_GC_MOVE;
+  assign cover_ok = cover_first && cover_last && !cover_gap && !cover_mismatch;
+  assign insert_new = (update_opcode == OP_WRITE) || (is_gc && cover_ok);
+  assign left_fragment = left_found && left_overlaps;
+  assign right_fragment = right_found && right_overlaps;
+  assign merge_left = insert_new && left_found && left_match;
+  assign merge_right = insert_new && right_found && right_match;
+  assign keep_left = left_fragment && !merge_left;
+  assign keep_right = right_fragment && !merge_right;
+  assign absorb_left = merge_left && !left_fragment;
+  assign absorb_right = merge_right && !right_fragment;
+  assign right_start = range_last + 1'b1;
+
+  logic                stale_q;
+  logic                insert_new_q;
+  logic                keep_left_q;
+  logic [COUNT_W-1:0]  replace_start_q;
+  logic [COUNT_W-1:0]  removed_q;
+  logic [1:0]          inserted_q;
+  logic [PPA_W-1:0]    new_base_q;
+  logic [OFFSET_W-1:0] new_start_q;
+  logic [OFFSET_W-1:0] new_finish_q;
+  extent_t             left_piece_q;
+  extent_t             right_source_q;
+  logic [OFFSET_W-1:0] right_shift_q;
+
+  // Loaded every cycle, since the decision reads them only in the cycle after the handoff
+  always_ff @(posedge clk) begin
+    stale_q <= is_gc && !cover_ok;
+    insert_new_q <= insert_new;
+    keep_left_q <= keep_left;
+    replace_start_q <= before_count - COUNT_W'(absorb_left);
+    removed_q <= overlap_count + COUNT_W'(absorb_left) + COUNT_W'(absorb_right);
+    inserted_q <= 2'(keep_left) + 2'(insert_new) + 2'(keep_right);
+    new_base_q <= merge_left ? left_extent.base : update_new_ppa;
+    new_start_q <= merge_left ? left_extent.start : range_first;
+    new_finish_q <= merge_right ? right_finish : range_last;
+    left_piece_q.firmware <= left_extent.firmware;
+    left_piece_q.valid <= 1'b1;
+    left_piece_q.base <= left_extent.base;
+    left_piece_q.length_m1 <= range_first - 1'b1 - left_extent.start;
+    left_piece_q.start <= left_extent.start;
+    right_source_q.firmware <= right_extent.firmware;
+    right_source_q.valid <= 1'b1;
+    right_source_q.base <= right_extent.base;
+    right_source_q.length_m1 <= right_finish - right_start;
+    right_source_q.start <= right_start;
+    right_shift_q <= right_start - right_extent.start;
+  end
+
+  // EDIT DECISION
   logic               full;
   logic               edit_ok;
   logic               changed;
+  logic [WIDE_W-1:0]  grown;
   logic               grow;
   logic [1:0]         grow_amount;
   logic [COUNT_W-1:0] shrink;
@@ -211,70 +230,38 @@ module l2p_update_back
   logic [COUNT_W:0]   side_start;
   logic               prime_needed;
 
-  assign is_gc = opcode_q == OP_GC_MOVE;
-  assign stale = is_gc && !cover_ok_q;
-  assign insert_new = (opcode_q == OP_WRITE) || (is_gc && cover_ok_q);
-  assign left_fragment = left_found_q && left_overlaps_q;
-  assign right_fragment = right_found_q && right_overlaps_q;
-  assign merge_left = insert_new && left_found_q && left_match_q;
-  assign merge_right = insert_new && right_found_q && right_match_q;
-  assign keep_left = left_fragment && !merge_left;
-  assign keep_right = right_fragment && !merge_right;
-  assign absorb_left = merge_left && !left_fragment;
-  assign absorb_right = merge_right && !right_fragment;
-
-  assign replace_start = before_q - COUNT_W'(absorb_left);
-  assign removed = overlap_q + COUNT_W'(absorb_left) + COUNT_W'(absorb_right);
-  assign inserted = 2'(keep_left) + 2'(insert_new) + 2'(keep_right);
-  assign grown = WIDE_W'(count_q) + WIDE_W'(inserted) - WIDE_W'(removed);
+  assign grown = WIDE_W'(count_q) + WIDE_W'(inserted_q) - WIDE_W'(removed_q);
   assign full = grown > WIDE_W'(SEGMENT_EXTENTS);
-  assign edit_ok = !stale && !full;
-  assign changed = (removed != '0) || (inserted != '0);
+  assign edit_ok = !stale_q && !full;
+  assign changed = (removed_q != '0) || (inserted_q != '0);
 
   // Every extent behind the edit moves by inserted - removed
-  assign grow = COUNT_W'(inserted) > removed;
-  assign grow_amount = inserted - 2'(removed);
-  assign shrink = removed - COUNT_W'(inserted);
+  assign grow = COUNT_W'(inserted_q) > removed_q;
+  assign grow_amount = inserted_q - 2'(removed_q);
+  assign shrink = removed_q - COUNT_W'(inserted_q);
   assign shrink_groups = shrink >> SHIFT_W;
-  assign span_end = (shrink == '0) && !grow ? WIDE_W'(replace_start) + WIDE_W'(inserted) : grown;
-  assign first_group = replace_start >> SHIFT_W;
+  assign span_end = (shrink == '0) && !grow ? WIDE_W'(replace_start_q) + WIDE_W'(inserted_q) : grown;
+  assign first_group = replace_start_q >> SHIFT_W;
   assign last_group = COUNT_W'((span_end - 1'b1) >> SHIFT_W);
   assign do_merge = edit_ok && changed && (span_end != '0) && (first_group <= last_group);
-  assign keep_offset = replace_start[SHIFT_W-1:0];
+  assign keep_offset = replace_start_q[SHIFT_W-1:0];
   assign high_start = grow ? {1'b0, first_group} : {1'b0, first_group} + {1'b0, shrink_groups} + 1'b1;
   assign side_start = {1'b0, first_group} + {1'b0, shrink_groups};
   assign prime_needed = !grow && (shrink_groups != '0) && (keep_offset != '0);
 
   // INSERTED EXTENTS
-  extent_t             new_extent;
-  extent_t             left_piece;
-  extent_t             right_piece;
-  logic [OFFSET_W-1:0] new_start;
-  logic [OFFSET_W-1:0] new_finish;
-  logic [OFFSET_W-1:0] right_start;
-
-  assign new_start = merge_left ? left_extent_q.start : first_q;
-  assign new_finish = merge_right ? right_finish_q : last_q;
-  assign right_start = last_q + 1'b1;
+  extent_t new_extent;
+  extent_t right_piece;
 
   always_comb begin
     new_extent.firmware = 1'b0;
     new_extent.valid = 1'b1;
-    new_extent.base = merge_left ? left_extent_q.base : new_ppa_q;
-    new_extent.length_m1 = new_finish - new_start;
-    new_extent.start = new_start;
+    new_extent.base = new_base_q;
+    new_extent.length_m1 = new_finish_q - new_start_q;
+    new_extent.start = new_start_q;
 
-    left_piece.firmware = left_extent_q.firmware;
-    left_piece.valid = 1'b1;
-    left_piece.base = left_extent_q.base;
-    left_piece.length_m1 = first_q - 1'b1 - left_extent_q.start;
-    left_piece.start = left_extent_q.start;
-
-    right_piece.firmware = right_extent_q.firmware;
-    right_piece.valid = 1'b1;
-    right_piece.base = right_extent_q.base + PPA_W'(right_start - right_extent_q.start);
-    right_piece.length_m1 = right_finish_q - right_start;
-    right_piece.start = right_start;
+    right_piece = right_source_q;
+    right_piece.base = right_source_q.base + PPA_W'(right_shift_q);
   end
 
   // REGIONS OF THE FIRST TWO OUTPUT GROUPS
@@ -288,10 +275,10 @@ module l2p_update_back
     for (int j = 0; j < E; j++) begin
       first_keep[j] = j < int'(keep_offset);
       for (int t = 0; t < 3; t++) begin
-        first_insert[t][j] = (t < int'(inserted)) && (j == int'(keep_offset) + t);
-        second_insert[t][j] = (t < int'(inserted)) && (j + E == int'(keep_offset) + t);
+        first_insert[t][j] = (t < int'(inserted_q)) && (j == int'(keep_offset) + t);
+        second_insert[t][j] = (t < int'(inserted_q)) && (j + E == int'(keep_offset) + t);
       end
-      first_tail[j] = j >= int'(keep_offset) + int'(inserted);
+      first_tail[j] = j >= int'(keep_offset) + int'(inserted_q);
       second_tail[j] = !(second_insert[0][j] || second_insert[1][j] || second_insert[2][j]);
     end
   end
@@ -300,6 +287,8 @@ module l2p_update_back
   logic [GROUP_COUNT_W-1:0] out_group_q;
   logic [GROUP_IDX_W-1:0]   last_out_q;
   logic [GROUP_IDX_W-1:0]   side_start_q;
+  logic                     side_request_q;
+  logic [GROUP_IDX_W-1:0]   side_group_q;
   logic                     grow_q;
   logic [GROUP_COUNT_W-1:0] writes_q;
   logic [GROUP_COUNT_W-1:0] acks_q;
@@ -312,6 +301,17 @@ module l2p_update_back
   logic                     merge_last;
   logic                     commit_transfer;
   logic                     retire;
+
+  // ACKNOWLEDGE REGISTER
+  logic write_ack_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ack_q <= 1'b0;
+    end else begin
+      write_ack_q <= wack_valid;
+    end
+  end
 
   assign all_acked = acks_q == writes_q;
   assign merge_last = write_grant && (out_group_q[GROUP_IDX_W-1:0] == last_out_q);
@@ -370,8 +370,15 @@ module l2p_update_back
       state_q <= B_IDLE;
       cm_valid <= 1'b0;
       locked_q <= 1'b0;
+      side_request_q <= 1'b0;
     end else begin
       state_q <= state_next;
+      // The side port serves the prime and the first merge when the edit does not grow
+      if (state_q == B_DECIDE) begin
+        side_request_q <= do_merge && (prime_needed || !grow);
+      end else if (write_grant) begin
+        side_request_q <= 1'b0;
+      end
       if ((state_next == B_COMMIT) && (state_q != B_COMMIT)) begin
         cm_valid <= 1'b1;
       end else if (commit_transfer) begin
@@ -406,11 +413,11 @@ module l2p_update_back
       writes_q <= '0;
       acks_q <= '0;
     end else begin
-      if (wack_valid) begin
+      if (write_ack_q) begin
         acks_q <= acks_q + 1'b1;
       end
       if (state_q == B_DECIDE) begin
-        result_status_q <= stale ? ST_STALE : (full ? ST_FULL : ST_OK);
+        result_status_q <= stale_q ? ST_STALE : (full ? ST_FULL : ST_OK);
         if (edit_ok) begin
           back_count <= COUNT_W'(grown);
         end
@@ -420,6 +427,7 @@ module l2p_update_back
         out_group_q <= GROUP_COUNT_W'(first_group);
         last_out_q <= GROUP_IDX_W'(last_group);
         side_start_q <= GROUP_IDX_W'(side_start);
+        side_group_q <= prime_needed ? GROUP_IDX_W'(first_group) : GROUP_IDX_W'(side_start);
         grow_q <= grow;
         repack_first <= 1'b1;
         repack_shift <= grow ? SHIFT_W'(E - int'(grow_amount)) : shrink[SHIFT_W-1:0];
@@ -433,12 +441,15 @@ module l2p_update_back
         second_insert1_q <= second_insert[1];
         second_insert2_q <= second_insert[2];
         second_tail_q <= second_tail;
-        insert0 <= keep_left ? left_piece : (insert_new ? new_extent : right_piece);
-        insert1 <= (keep_left && insert_new) ? new_extent : right_piece;
+        insert0 <= keep_left_q ? left_piece_q : (insert_new_q ? new_extent : right_piece);
+        insert1 <= (keep_left_q && insert_new_q) ? new_extent : right_piece;
         insert2 <= right_piece;
         for (int g = 0; g < GROUPS; g++) begin
           high_select[g] <= high_start == (COUNT_W+1)'(g);
         end
+      end
+      if (state_q == B_PRIME) begin
+        side_group_q <= side_start_q;
       end
       if (write_grant) begin
         out_group_q <= out_group_q + 1'b1;
@@ -454,7 +465,11 @@ module l2p_update_back
         second_insert1_q <= '0;
         second_insert2_q <= '0;
         second_tail_q <= '1;
-        back_fences[out_group_q[GROUP_IDX_W-1:0]*OFFSET_W +: OFFSET_W] <= merge_data[OFFSET_W-1:0];
+        for (int g = 0; g < GROUPS; g++) begin
+          if (out_group_q[GROUP_IDX_W-1:0] == GROUP_IDX_W'(g)) begin
+            back_fences[g*OFFSET_W +: OFFSET_W] <= merge_data[OFFSET_W-1:0];
+          end
+        end
       end
     end
   end
@@ -463,8 +478,8 @@ module l2p_update_back
   assign write_request = (state_q == B_MERGE) && lock_drained[lock_index_q] && !read_arrival;
   assign write_group = out_group_q[GROUP_IDX_W-1:0];
   assign repack_prime = state_q == B_PRIME;
-  assign back_side_request = (state_q == B_PRIME) || ((state_q == B_MERGE) && repack_first && !grow_q);
-  assign back_side_group = (state_q == B_PRIME) ? out_group_q[GROUP_IDX_W-1:0] : side_start_q;
+  assign back_side_request = side_request_q;
+  assign back_side_group = side_group_q;
 
   // STATE FOR THE FRONT END
   assign back_ready = (state_q == B_IDLE) || retire;
@@ -495,7 +510,7 @@ module l2p_update_back
   // The commit waits for every write acknowledge
   assert property (@(posedge clk) disable iff (!rst_n) cm_valid |-> all_acked && (state_q == B_COMMIT));
   assert property (@(posedge clk) disable iff (!rst_n) cm_valid |-> cm_count <= COUNT_W'(SEGMENT_EXTENTS));
-  assert property (@(posedge clk) disable iff (!rst_n) wack_valid |-> acks_q < writes_q);
+  assert property (@(posedge clk) disable iff (!rst_n) write_ack_q |-> acks_q < writes_q);
 `endif
 
 endmodule

@@ -34,7 +34,7 @@ module l2p_update_front
   output logic                             search_clear,
   output logic                             search_preset,
   output logic [GROUP_IDX_W-1:0]           search_preset_group,
-  output logic                             search_fire,
+  output logic                             search_load,
   output logic                             search_from_read,
   output logic [GROUP_IDX_W-1:0]           search_group,
   output logic [COUNT_W-1:0]               search_count,
@@ -87,6 +87,7 @@ module l2p_update_front
     F_QUERY,
     F_CHAIN,
     F_SCAN,
+    F_FINISH,
     F_DONE
   } state_t;
 
@@ -114,6 +115,7 @@ module l2p_update_front
   logic [2:0] lock_age_q [2];
   logic       lock_set;
 
+  // The lock at the pointer is free at every accept, so a RANGE request may load it without setting it
   assign lock_set = accept && !request_range;
 
   always_ff @(posedge clk) begin
@@ -133,7 +135,7 @@ module l2p_update_front
 
   for (genvar i = 0; i < 2; i++) begin : g_lock
     always_ff @(posedge clk) begin
-      if (lock_set && (lock_pointer_q == 1'(i))) begin
+      if (accept && (lock_pointer_q == 1'(i))) begin
         lock_segment[i] <= request_segment;
         lock_age_q[i] <= '0;
       end else if (lock_age_q[i] != '1) begin
@@ -146,7 +148,8 @@ module l2p_update_front
   end
 
   // REQUEST FIELDS
-  logic [OFFSET_W-1:0] range_left_q;                   // max(a - 1, 0)
+  logic [OFFSET_W-1:0] length_q;
+  logic [PPA_W-1:0]    old_ppa_q;
   logic                chained_q;
 
   always_ff @(posedge clk) begin
@@ -157,13 +160,24 @@ module l2p_update_front
       update_bank <= request.lba[OFFSET_W+1:OFFSET_W];
       update_lock_index <= lock_pointer_q;
       range_first <= request.lba[OFFSET_W-1:0];
-      range_last <= request_end[OFFSET_W-1:0];
       range_first_nonzero <= request.lba[OFFSET_W-1:0] != '0;
-      range_last_below_end <= request_end[OFFSET_W-1:0] != LAST_OFFSET;
-      range_left_q <= (request.lba[OFFSET_W-1:0] == '0) ? '0 : request.lba[OFFSET_W-1:0] - 1'b1;
-      new_offset <= request.new_ppa - PPA_W'(request.lba[OFFSET_W-1:0]);
-      old_offset <= request.old_ppa - PPA_W'(request.lba[OFFSET_W-1:0]);
+      length_q <= request.length_m1;
+      old_ppa_q <= request.old_ppa;
     end
+  end
+
+  // DERIVED FIELDS
+  // These follow the request fields a cycle late. The search and the edit read them three or more cycles after
+  // the accept.
+  logic [OFFSET_W-1:0] range_end;
+
+  assign range_end = range_first + length_q;
+
+  always_ff @(posedge clk) begin
+    range_last <= range_end;
+    range_last_below_end <= range_end != LAST_OFFSET;
+    new_offset <= update_new_ppa - PPA_W'(range_first);
+    old_offset <= old_ppa_q - PPA_W'(range_first);
     new_offset_carry <= new_offset[PPA_W-1:OFFSET_W] + 1'b1;
     old_offset_carry <= old_offset[PPA_W-1:OFFSET_W] + 1'b1;
   end
@@ -184,6 +198,28 @@ module l2p_update_front
     end
   end
 
+  // METADATA ANSWER REGISTER
+  logic                answer_valid_q;
+  logic                answer_hit_q;
+  logic [SLOT_W-1:0]   answer_slot_q;
+  logic [COUNT_W-1:0]  answer_count_q;
+  logic [FENCES_W-1:0] answer_fences_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid_q <= 1'b0;
+    end else begin
+      answer_valid_q <= md_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_hit_q <= md_rsp_hit;
+    answer_slot_q <= md_rsp_slot;
+    answer_count_q <= md_rsp_count;
+    answer_fences_q <= md_rsp_fences;
+  end
+
   // FIRST AND LAST GROUP
   logic [COUNT_W-1:0]       source_count;
   logic [FENCES_W-1:0]      source_fences;
@@ -193,17 +229,27 @@ module l2p_update_front
   logic [GROUP_COUNT_W-1:0] read_stop;
   logic [GROUP_IDX_W-1:0]   valid_from;
 
+  logic [GROUPS:0]          below_range;
+
+  assign source_count = (state_q == F_CHAIN) ? back_count : answer_count_q;
+  assign source_fences = (state_q == F_CHAIN) ? back_fences : answer_fences_q;
+  assign source_limit = (state_q == F_CHAIN) ? back_first_changed : GROUP_COUNT_W'(GROUPS);
+  assign last_group = GROUP_IDX_W'((source_count - 1'b1) >> LOG_E);
+
+  // Fences rise with the group, so the groups that start below the range form a run from group 0. The run's
+  // length is read as a thermometer code rather than counted.
   always_comb begin
-    source_count = (state_q == F_CHAIN) ? back_count : md_rsp_count;
-    source_fences = (state_q == F_CHAIN) ? back_fences : md_rsp_fences;
-    source_limit = (state_q == F_CHAIN) ? back_first_changed : GROUP_COUNT_W'(GROUPS);
-    start_group = '0;
+    below_range[0] = 1'b1;
+    below_range[GROUPS] = 1'b0;
     for (int g = 1; g < GROUPS; g++) begin
-      if ((COUNT_W'(g * E) < source_count) && (GROUP_COUNT_W'(g) < source_limit) && (source_fences[g*OFFSET_W +: OFFSET_W] <= range_left_q)) begin
-        start_group = start_group + 1'b1;
+      below_range[g] = (COUNT_W'(g * E) < source_count) && (GROUP_COUNT_W'(g) < source_limit) && (source_fences[g*OFFSET_W +: OFFSET_W] < range_first);
+    end
+    for (int b = 0; b < GROUP_IDX_W; b++) begin
+      start_group[b] = 1'b0;
+      for (int m = 1 << b; m < GROUPS; m += 2 << b) begin
+        start_group[b] = start_group[b] | (below_range[m] && !below_range[m + (1 << b)]);
       end
     end
-    last_group = GROUP_IDX_W'((source_count - 1'b1) >> LOG_E);
   end
 
   // A chained update reads only the groups below those the buffer already holds
@@ -227,16 +273,16 @@ module l2p_update_front
   logic                     search_done;
   logic                     load;
 
-  assign load = ((state_q == F_QUERY) && md_rsp_valid && md_rsp_hit) || ((state_q == F_CHAIN) && back_decided);
+  assign load = ((state_q == F_QUERY) && answer_valid_q && answer_hit_q) || ((state_q == F_CHAIN) && back_decided);
   assign search_count = update_count;
   assign search_preset = load;
   assign search_preset_group = start_group;
   assign read_group = read_next_q[GROUP_IDX_W-1:0];
   assign read_request = (state_q == F_SCAN) && (read_next_q < read_stop_q) && (read_next_q < back_free_below);
   assign search_from_read = {1'b0, search_group} < read_stop_q;
-  assign search_fire = (state_q == F_SCAN) && (search_from_read ? rd_valid : (({1'b0, search_group} < back_free_below) && !back_side_request));
-  assign search_done = search_fire && (search_group == search_last_q);
-  assign handoff = back_ready && ((state_q == F_DONE) || ((state_q == F_SCAN) && search_done));
+  assign search_load = (state_q == F_SCAN) && (search_from_read ? rd_valid : (({1'b0, search_group} < back_free_below) && !back_side_request));
+  assign search_done = search_load && (search_group == search_last_q);
+  assign handoff = back_ready && (state_q == F_DONE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,8 +295,8 @@ module l2p_update_front
           end
         end
         F_QUERY: begin
-          if (md_rsp_valid) begin
-            state_q <= (md_rsp_hit && (md_rsp_count != '0)) ? F_SCAN : F_DONE;
+          if (answer_valid_q) begin
+            state_q <= (answer_hit_q && (answer_count_q != '0)) ? F_SCAN : F_DONE;
           end
         end
         F_CHAIN: begin
@@ -259,11 +305,12 @@ module l2p_update_front
           end
         end
         F_SCAN: begin
-          if (handoff) begin
-            state_q <= F_IDLE;
-          end else if (search_done) begin
-            state_q <= F_DONE;
+          if (search_done) begin
+            state_q <= F_FINISH;
           end
+        end
+        F_FINISH: begin
+          state_q <= F_DONE;
         end
         F_DONE: begin
           if (handoff) begin
@@ -284,13 +331,13 @@ module l2p_update_front
       update_locked <= !request_range;
       update_count <= '0;
       chained_q <= request_chain;
-    end else if ((state_q == F_QUERY) && md_rsp_valid) begin
-      update_status <= md_rsp_hit ? ST_OK : ST_MISS;
-      update_pinned <= md_rsp_hit;
+    end else if ((state_q == F_QUERY) && answer_valid_q) begin
+      update_status <= answer_hit_q ? ST_OK : ST_MISS;
+      update_pinned <= answer_hit_q;
     end
     if (load) begin
       update_count <= source_count;
-      update_slot <= (state_q == F_CHAIN) ? back_slot : md_rsp_slot;
+      update_slot <= (state_q == F_CHAIN) ? back_slot : answer_slot_q;
       update_valid_from <= valid_from;
       search_group <= start_group;
       search_last_q <= last_group;
@@ -300,7 +347,7 @@ module l2p_update_front
       if (read_request && read_grant) begin
         read_next_q <= read_next_q + 1'b1;
       end
-      if (search_fire) begin
+      if (search_load) begin
         search_group <= search_group + 1'b1;
       end
     end
@@ -308,8 +355,8 @@ module l2p_update_front
 
   // The back end rewrites fences while a chained update waits, so keep a live copy
   always_ff @(posedge clk) begin
-    if ((state_q == F_QUERY) && md_rsp_valid) begin
-      update_fences <= md_rsp_fences;
+    if ((state_q == F_QUERY) && answer_valid_q) begin
+      update_fences <= answer_fences_q;
     end else if (chained_q && (state_q != F_IDLE)) begin
       update_fences <= back_fences;
     end

@@ -181,46 +181,22 @@ module l2p_update_search
   logic                cover_gap_q;
   logic                cover_mismatch_q;
 
-  always_comb begin
-    before_count = before_q;
-    overlap_count = overlap_q;
-    left_found = left_found_q;
-    left_overlaps = left_overlaps_q;
-    left_match = left_match_q;
-    left_extent = left_extent_q;
-    left_finish = left_finish_q;
-    right_found = right_found_q;
-    right_overlaps = right_overlaps_q;
-    right_match = right_match_q;
-    right_extent = right_extent_q;
-    right_finish = right_finish_q;
-    cover_first = cover_first_q;
-    cover_last = cover_last_q;
-    cover_gap = cover_gap_q;
-    cover_mismatch = cover_mismatch_q;
-    if (fire) begin
-      before_count = before_q + COUNT_W'(group_before);
-      overlap_count = overlap_q + COUNT_W'(group_overlap);
-      if (group_left) begin
-        left_found = 1'b1;
-        left_overlaps = group_left_overlaps;
-        left_match = group_left_match;
-        left_extent = group_left_extent;
-        left_finish = group_left_finish;
-      end
-      if (group_right) begin
-        right_found = 1'b1;
-        right_overlaps = group_right_overlaps;
-        right_match = group_right_match;
-        right_extent = group_right_extent;
-        right_finish = group_right_finish;
-      end
-      cover_first = cover_first_q | group_first;
-      cover_last = cover_last_q | group_last;
-      cover_gap = cover_gap_q | group_gap;
-      cover_mismatch = cover_mismatch_q | group_mismatch;
-    end
-  end
+  assign before_count = before_q;
+  assign overlap_count = overlap_q;
+  assign left_found = left_found_q;
+  assign left_overlaps = left_overlaps_q;
+  assign left_match = left_match_q;
+  assign left_extent = left_extent_q;
+  assign left_finish = left_finish_q;
+  assign right_found = right_found_q;
+  assign right_overlaps = right_overlaps_q;
+  assign right_match = right_match_q;
+  assign right_extent = right_extent_q;
+  assign right_finish = right_finish_q;
+  assign cover_first = cover_first_q;
+  assign cover_last = cover_last_q;
+  assign cover_gap = cover_gap_q;
+  assign cover_mismatch = cover_mismatch_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -239,32 +215,38 @@ module l2p_update_search
       carry_overlap_q <= 1'b0;
     end else if (preset) begin
       before_q <= COUNT_W'({preset_group, {LOG_E{1'b0}}});
-    end else begin
-      before_q <= before_count;
-      overlap_q <= overlap_count;
-      left_found_q <= left_found;
-      left_overlaps_q <= left_overlaps;
-      left_match_q <= left_match;
-      right_found_q <= right_found;
-      right_overlaps_q <= right_overlaps;
-      right_match_q <= right_match;
-      cover_first_q <= cover_first;
-      cover_last_q <= cover_last;
-      cover_gap_q <= cover_gap;
-      cover_mismatch_q <= cover_mismatch;
-      if (fire) begin
-        carry_overlap_q <= overlap[E-1];
+    end else if (fire) begin
+      before_q <= before_q + COUNT_W'(group_before);
+      overlap_q <= overlap_q + COUNT_W'(group_overlap);
+      if (group_left) begin
+        left_found_q <= 1'b1;
+        left_overlaps_q <= group_left_overlaps;
+        left_match_q <= group_left_match;
       end
+      if (group_right) begin
+        right_found_q <= 1'b1;
+        right_overlaps_q <= group_right_overlaps;
+        right_match_q <= group_right_match;
+      end
+      cover_first_q <= cover_first_q | group_first;
+      cover_last_q <= cover_last_q | group_last;
+      cover_gap_q <= cover_gap_q | group_gap;
+      cover_mismatch_q <= cover_mismatch_q | group_mismatch;
+      carry_overlap_q <= overlap[E-1];
     end
   end
 
   // Extent fields are qualified by the found flags, so they need no reset
   always_ff @(posedge clk) begin
-    left_extent_q <= left_extent;
-    left_finish_q <= left_finish;
-    right_extent_q <= right_extent;
-    right_finish_q <= right_finish;
     if (fire) begin
+      if (group_left) begin
+        left_extent_q <= group_left_extent;
+        left_finish_q <= group_left_finish;
+      end
+      if (group_right) begin
+        right_extent_q <= group_right_extent;
+        right_finish_q <= group_right_finish;
+      end
       carry_finish_q <= finish[E-1];
     end
   end

@@ -5,6 +5,11 @@ design = "designs/l2p_update.json"
 synth = "build/l2p_update/1_synth.v"
 odb = "build/l2p_update/3_place.odb"
 
+# The bench runs the whole map engine, whose banks hold the macro
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l2p_update/func.sdc"]
