@@ -21,7 +21,7 @@ build/l2p_top/2_floorplan.odb: build/l2p_bank/views/abstract.done build/l2p_upda
 
 # LAYOUT PICTURES
 picture-%: build/%/3_place.odb
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/l2p_top/picture.tcl > build/$*/logs/picture.log 2>&1
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/l2p_top/picture.tcl > build/$*/logs/picture.log 2>&1
 
 # The partitions' RTL is read whole, since the elaborator stops at a submodule that it can't find, even inside
 # a black box.

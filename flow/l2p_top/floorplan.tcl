@@ -17,23 +17,117 @@ proc master_size {name} {
 # OUTLINE
 # The die follows from the partitions' abstracts: two banks and a channel high, two banks and the spine wide.
 lassign [master_size l2p_bank] bank_width bank_height
-lassign [master_size l2p_update] update_width update_height
-set spine_width [expr {$update_width + 2 * $channel}]
-set width [snap [expr {2 * ($edge_margin_x + $bank_width) + $spine_width}] $site_width]
+lassign [master_size l2p_update] update_width
+set width [expr {ceil((2 * ($edge_margin_x + $bank_width) + $update_width + 2 * $channel) / $site_width) * $site_width}]
 set height [expr {ceil((2 * ($edge_margin_y + $bank_height) + $channel) / $row_height) * $row_height}]
-set spine_x0 [expr {$edge_margin_x + $bank_width}]
-set spine_x1 [expr {$spine_x0 + $spine_width}]
-set spine_y0 [expr {ceil(($edge_margin_y + $update_height + 2.0) / $row_height) * $row_height}]
-puts [format "Die %.3f x %.3f um, spine x %.2f to %.2f" $width $height $spine_x0 $spine_x1]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
-
-# Rows cover the spine alone, which is the top's own placement region.
+# Rows come back once the partitions stand, over the spine alone.
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# A block's pins must land on the top's tracks. Each block is placed at its margin or channel and then moves
+# toward its neighbours, so that no channel grows, by less than the common period of its tracks: by the shift
+# that puts the most pins on track and leaves the others nearest to a track. A bank mirrored about x
+# can't have both its M4 and M6 pins on track, and the layer with fewer pins stays 8 nm off: in the bank's own
+# view the M6 grid lies 4 nm above the M4 grid (mod 16 nm), the mirror puts it 4 nm below, and the top has one
+# grid for all four banks.
+proc pin_axis_offsets {inst axis} {
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne [expr {$axis eq "x" ? "VERTICAL" : "HORIZONTAL"}]} continue
+    set grid [$::block findTrackGrid $layer]
+    lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+    set box [$iterm getBBox]
+    set center [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    dict incr offsets [list $step [expr {($center - $origin) % $step}]]
+  }
+  return $offsets
+}
+
+proc track_shift {inst axis sense} {
+  set offsets [pin_axis_offsets $inst $axis]
+  set period 1
+  foreach step [lsort -unique [lmap key [dict keys $offsets] {lindex $key 0}]] {
+    set divisor $period
+    set remainder $step
+    while {$remainder} {
+      lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+    }
+    set period [expr {$period * $step / $divisor}]
+  }
+  set best {}
+  for {set shift 0} {$shift < $period} {incr shift} {
+    set aligned 0
+    set distance 0
+    dict for {key pins} $offsets {
+      lassign $key step offset
+      set residue [expr {($offset + $sense * $shift) % $step}]
+      if {$residue == 0} {
+        incr aligned $pins
+      }
+      incr distance [expr {$pins * min($residue, $step - $residue)}]
+    }
+    if {![llength $best] || $aligned > [lindex $best 1] || ($aligned == [lindex $best 1] && $distance < [lindex $best 2])} {
+      set best [list $shift $aligned $distance]
+    }
+  }
+  return [list [expr {$sense * [lindex $best 0]}] [lindex $best 1] [tcl::mathop::+ 0 {*}[dict values $offsets]]]
+}
+
+proc place_on_tracks {name x y orientation toward} {
+  set inst [$::block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  lassign [track_shift $inst x [expr {"east" in $toward ? 1 : -1}]] dx x_aligned x_pins
+  lassign [track_shift $inst y [expr {"north" in $toward ? 1 : -1}]] dy y_aligned y_pins
+  set x [expr {$x + double($dx) / $::dbu}]
+  set y [expr {$y + double($dy) / $::dbu}]
+  place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "%s %s at (%.3f, %.3f) um: %d of %d pins on track" $name $orientation $x $y \
+    [expr {$x_aligned + $y_aligned}] [expr {$x_pins + $y_pins}]]
+}
+
+set update [lindex [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "l2p_update"} continue
+  $inst getName
+}] 0]
+place_on_tracks $update [expr {$edge_margin_x + $bank_width + $channel}] $edge_margin_y R0 {west north}
+set update_box [[$block findInst $update] getBBox]
+foreach {name place} $bank_places {
+  lassign $place side level orientation
+  set x [expr {$side eq "west" ? $edge_margin_x : double([$update_box xMax]) / $dbu + $channel}]
+  set y [expr {$level eq "south" ? $edge_margin_y : $edge_margin_y + $bank_height + $channel}]
+  place_on_tracks $name $x $y $orientation [list [expr {$side eq "west" ? "east" : "west"}] \
+    [expr {$level eq "south" ? "north" : "south"}]]
+}
+
+proc bank_edge {side level edge} {
+  foreach {name place} $::bank_places {
+    if {[lrange $place 0 1] eq [list $side $level]} {
+      return [expr {double([[[$::block findInst $name] getBBox] $edge]) / $::dbu}]
+    }
+  }
+}
+set spine_x0 [bank_edge west south xMax]
+set spine_x1 [bank_edge east south xMin]
+set channel_y0 [bank_edge west south yMax]
+set channel_y1 [bank_edge west north yMin]
+puts [format "Die %.3f x %.3f um, spine x %.3f to %.3f, channels %.3f %.3f %.3f um" $width $height \
+  $spine_x0 $spine_x1 [expr {double([$update_box xMin]) / $dbu - $spine_x0}] \
+  [expr {$spine_x1 - double([$update_box xMax]) / $dbu}] [expr {$channel_y1 - $channel_y0}]]
+
+# SPINE ROWS
+# The spine is the top's own placement region.
+set spine_y0 [expr {ceil((double([$update_box yMax]) / $dbu + 2.0) / $row_height) * $row_height}]
 set first_site [expr {round(ceil($spine_x0 / $site_width) * $site_width * $dbu)}]
-set sites [expr {int(floor(($spine_x1 - $spine_x0) / $site_width)) - 1}]
+set sites [expr {int(floor(($spine_x1 - double($first_site) / $dbu) / $site_width))}]
 set site_step [$site getWidth]
 set row_step [$site getHeight]
 for {set row 0} {$spine_y0 + ($row + 1) * $row_height <= $height + 1e-6} {incr row} {
@@ -41,26 +135,8 @@ for {set row 0} {$spine_y0 + ($row + 1) * $row_height <= $height + 1e-6} {incr r
   set orientation [expr {(round($spine_y0 / $row_height) + $row) % 2 ? "MX" : "R0"}]
   odb::dbRow_create $block ROW_$row $site $first_site $y $orientation HORIZONTAL $sites $site_step
 }
-source $platform_dir/openRoad/make_tracks.tcl
 
-# PARTITIONS
-set m7_pitch 0.064
-foreach {name place} $bank_places {
-  lassign $place side level orientation
-  set x [expr {$side eq "west" ? $edge_margin_x : $width - $edge_margin_x - $bank_width}]
-  set y [expr {$level eq "south" ? $edge_margin_y : $height - $edge_margin_y - $bank_height}]
-  place_macro -macro_name $name -location "[snap $x $m7_pitch] [snap $y $m7_pitch]" -orientation $orientation
-  [$block findInst $name] setPlacementStatus FIRM
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "l2p_update"} {
-    place_macro -macro_name [$inst getName] -location "[snap [expr {$spine_x0 + $channel}] $m7_pitch] $edge_margin_y" \
-      -orientation R0
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# ROWS AND TAPS
+# TAPS
 tapcell \
   -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -144,8 +220,7 @@ proc track_slots {from to tracks} {
 set north_slots [track_slots [expr {$spine_x0 + 1.0}] [expr {$spine_x1 - 1.0}] {M5 0.048 0.012 0.024 M7 0.064 0.016 0.032}]
 place_edge [ordered_ports $north_order] $north_slots north
 
-set channel_y [expr {$edge_margin_y + $bank_height}]
-set west_slots [track_slots [expr {$channel_y + 1.0}] [expr {$channel_y + $channel - 1.0}] {M4 0.048 0.012 0.024 M6 0.064 0.016 0.032}]
+set west_slots [track_slots [expr {$channel_y0 + 1.0}] [expr {$channel_y1 - 1.0}] {M4 0.048 0.012 0.024 M6 0.064 0.016 0.032}]
 place_edge [ordered_ports $west_order] $west_slots west
 
 set south_slots [track_slots [expr {$spine_x0 + 1.0}] [expr {$spine_x0 + $channel - 1.0}] {M5 0.048 0.012 0.024}]

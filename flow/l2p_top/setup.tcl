@@ -8,8 +8,9 @@ set partitions {l2p_bank l2p_update}
 set sdc_file constraints/l2p_top/func.sdc
 
 # FLOORPLAN
-# Partitions sit 8 um in from the die's west and east edges and 4 um from its north and south edges, with 12 um
-# channels between facing edges. The spine's width is the update partition's and its two channels.
+# Partitions sit about 8 um in from the die's west and east edges and 4 um from its north and south edges, with
+# channels of at most 12 um between facing edges. The spine's width is the update partition's and its two
+# channels.
 set edge_margin_x 8.0
 set edge_margin_y 4.0
 set channel 12.0

@@ -31,6 +31,24 @@ proc partitions {} {
   return [expr {[info exists ::partitions] ? $::partitions : {}}]
 }
 
+# A partition's view gives the delay of its clock tree, and with an ideal clock OpenSTA puts the partition's
+# registers that much ahead of the clock at its pin. The view's arcs were written with an ideal clock, so the pin
+# gets the tree's delay as latency, which puts the registers back on the ideal clock. The first corner's tree
+# serves, since setup is repaired there.
+proc set_partition_latency {} {
+  foreach partition [partitions] {
+    set file [open build/$partition/views/${partition}_[lindex $::corners 0].lib]
+    set view [read $file]
+    close $file
+    regexp {pin\("([^"]+)"\) \{\s*direction : input;\s*clock : true;} $view -> clock_pin
+    set pins [lmap inst [get_cells -filter "ref_name == $partition"] {get_pins [get_full_name $inst]/$clock_pin}]
+    foreach bound {min max} {
+      regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $bound] $view -> delay
+      set_clock_latency -$bound $delay $pins
+    }
+  }
+}
+
 # LIBRARIES
 # The first Vt gives flops, tie cells and clock buffers; the others are there for timing repair.
 proc read_platform {vts macros} {

@@ -15,6 +15,7 @@ proc read_constraints {} {
   read_sdc $::sdc_file
   set_flow_rc
   set_flow_dont_use
+  set_partition_latency
 }
 
 proc open_stage {stage} {
