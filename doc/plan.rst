@@ -526,8 +526,41 @@ every group, and back-to-back updates to one segment. Bench run
 Update cycle table
 ~~~~~~~~~~~~~~~~~~
 
-This table is filled from the cycle count of the update partition for each of
-the three worst cases above.
+The interval is counted from one update's request transfer to the next, with
+no lookup on the bank. Two updates are in flight: the next request is taken
+once the current one has decided and handed its edit to the repack, so the
+next update's metadata query and group reads overlap the current update's
+writes, acknowledges and commit. Both share the bank's engine port, one
+access per cycle, and the repack's writes go first.
+
+The table gives the phases of the three worst cases at EPG 4 (16 groups).
+Cycles are counted from the acceptance of update n, with a metadata answer 5
+cycles after the query (one register each way in the top and one in the
+partition) and read data about 6 cycles after issue.
+
+=====================================  ==================  ==================  ==================
+phase                                  edit in group 0,    GC_MOVE over        back-to-back, one
+                                       64 extents          every group         segment
+=====================================  ==================  ==================  ==================
+lock set, metadata query               1                   1                   none (pin handed
+                                                                               over)
+previous update's writes on the port   2 to 17             2 to 3              behind its repack
+this update's 16 group reads           18 to 33            4 to 19             none (buffer)
+search, one group a cycle              about 24 to 39      about 10 to 25      behind the repack
+                                                                               pointer
+decision, handoff, next acceptance     41                  31                  31
+limit (3 cycles per group)             48                  48                  48
+=====================================  ==================  ==================  ==================
+
+The figures are from the update partition's unit runs (the worst interval
+measured over 200 phases of random latency) and are bound by the engine
+port: the previous update's 16 writes and this update's 16 reads take 32
+cycles, and the exposed read latency and the two-stage decision add 9. The
+top-level bench measures ``update_interval_max`` = 30 over its own worst-case
+run, because its previous updates rewrite fewer groups.
+
+At EPG 8 the same RTL measures 25, 23 and 23 cycles against a limit of 24, so
+the group 0 edit would miss by one cycle at that size. We build at EPG 4.
 
 Power and IR drop
 -----------------

@@ -1,7 +1,7 @@
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, so that it keeps its own clock-to-output. The
 # bank's views come from its placed database, or from its floorplan until placement has run.
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 
 build/%/views/abstract.done: flow/l2p_top/views.tcl
 	@mkdir -p $(@D)

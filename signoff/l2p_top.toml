@@ -12,12 +12,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "l2p_bank"
 lef = "build/l2p_bank/views/l2p_bank.lef"
-lib = { slow = "build/l2p_bank/views/l2p_bank_slow.lib", fast = "build/l2p_bank/views/l2p_bank_fast.lib" }
+lib = { slow = "build/l2p_bank/views/l2p_bank_slow.lib", typical = "build/l2p_bank/views/l2p_bank_typical.lib", fast = "build/l2p_bank/views/l2p_bank_fast.lib" }
 
 [[macro]]
 name = "l2p_update"
 lef = "build/l2p_update/views/l2p_update.lef"
-lib = { slow = "build/l2p_update/views/l2p_update_slow.lib", fast = "build/l2p_update/views/l2p_update_fast.lib" }
+lib = { slow = "build/l2p_update/views/l2p_update_slow.lib", typical = "build/l2p_update/views/l2p_update_typical.lib", fast = "build/l2p_update/views/l2p_update_fast.lib" }
 
 [[mode]]
 name = "func"
