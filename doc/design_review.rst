@@ -28,7 +28,7 @@ models run under ``make model``.
      - high
      - The metadata query pins the slot until the update commits. Fills,
        flushes and ring clean or invalidate commands to a pinned slot wait.
-     - ``model/slot_protocol.m``, ``test=fill_cases`` (a fill between metadata
+     - ``model/slot_protocol.m``, ``test=fill_edges`` (a fill between metadata
        and lock, with a clean and with a dirty victim)
    * - R2. Engine reads collide or return out of order on the read bus.
      - A repack reads group 2 (pair 0) and group 3 (pair 1) of one bank in
@@ -54,7 +54,7 @@ models run under ``make model``.
        cycles holds back the next lookup grants to its bank.
      - ``model/bank_pipeline.m``, ``test=conflicts`` (a lookup stream on one
        pair during an update, then a lookup right after its response),
-       ``test=fill_cases`` (a fill during the same stream)
+       ``test=fill_edges`` (a fill during the same stream)
    * - R4. The update interval exceeds 24 cycles.
      - An edit in group 0 of a 60-extent segment takes 5 cycles of metadata, 5
        of overlap search, 3 of drain, 7 for the first group and 7 or more for
@@ -65,7 +65,7 @@ models run under ``make model``.
        read once and the next update to the segment starts from it. Several
        tagged reads and two updates may be in flight, and the plan gives a
        cycle table for the worst cases.
-     - ``test=worst_update`` (will print ``update_interval_max``)
+     - ``test=update_interval`` (will print ``update_interval_max``)
    * - R5. At four extents per group the storage map aliases groups.
      - At EPG = 4 a segment has 16 groups, and the word {s, g[2:1]} places
        group 8 on group 0's word, so a segment of more than 32 extents
@@ -98,7 +98,7 @@ models run under ``make model``.
      - The crossing flops on both sides are cleared by either reset, each
        synchronized into its own clock, and each side sees its peer in reset.
        A ring access while the core is in reset is answered as not ready.
-     - ``test=resets``, ``test=ring`` (each reset alone in every cycle of a
+     - ``test=ring_resets`` (each reset alone in every cycle of a
        transfer, with the core's command count checked)
    * - R8. The SRAMs were oriented with their pins toward the bank edge.
      - All signal pins of the macro are on its left edge in R0. Mirroring the
@@ -161,7 +161,7 @@ models run under ``make model``.
        58 extents.
      - low
      - The repack runs through the last group occupied after the update.
-     - ``test=worst_update`` (a case with that count change)
+     - ``test=update_interval`` (a case with that count change)
    * - A handshake could complete as reset asserts.
      - A ready output cleared by a synchronous reset stays high in the cycle in
        which reset asserts, so one transfer is taken into logic in reset.

@@ -521,7 +521,7 @@ With no lookup on the updated bank, a new update must start within 3 cycles per
 group of the previous start, which is 24 cycles at EPG = 8 and 48 at EPG = 4.
 The worst cases are an edit in group 0 of a 64-extent segment, a GC_MOVE over
 every group, and back-to-back updates to one segment. Bench run
-``test=worst_update`` will run them and print ``update_interval_max``.
+``test=update_interval`` will run them and print ``update_interval_max``.
 
 Update cycle table
 ~~~~~~~~~~~~~~~~~~
