@@ -256,6 +256,15 @@ fill and ring command on one bank                                               
                                                                                              waits for a fill in progress and the reverse
 ===========================================================================================  ======================================================================
 
+A lookup accepted before an update and held at the head of its port (by
+another lock) may be granted after the update's lock is set. It then waits
+for the commit and sees the new mapping, so a lookup accepted before an
+update sees the old or the new mapping. An update accepted before a fill
+header that names its slot pins the slot first and is applied before the
+fill's write-back, which then carries the update. The flush header's dirty
+bit is 1 for both victim write-backs and ring cleans. The superblock number
+of an extent is taken from its base PPA.
+
 Register ring
 -------------
 
@@ -291,7 +300,10 @@ address access register
                               2 invalidate; read gives {busy[31], commands done[15:0]}
 =======================  ===  ================================================================
 
-Counters wrap at 2^32. Clean writes a valid dirty slot back on ``flush_*``
+Counters wrap at 2^32, and a core reset clears them with the last STALE
+registers and the done count. A command that finds nothing to do (clean of a
+clean or invalid slot) still counts as done. Flushes completed counts victim
+write-backs and ring cleans. Clean writes a valid dirty slot back on ``flush_*``
 and clears its dirty bit, and does nothing to a clean or invalid slot.
 Invalidate clears the slot's valid bit, dirty or not. A command written while
 one is busy is dropped, and so is a command with op 0 or 3 (both are still
