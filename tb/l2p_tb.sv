@@ -1483,9 +1483,14 @@ module l2p_tb;
     logic [SEGMENT_W-1:0] busy_segment;
     logic [SEGMENT_W-1:0] move_segments[$];
     logic [SEGMENT_W-1:0] stale_segment;
+    logic [SEGMENT_W-1:0] chain_segment;
     segment_map_t map;
     extent_t value;
+    extent_t next;
     int order[$];
+    int edit_first[8] = '{0, 0, 0, 0, 24, 28, 20, 26};
+    int edit_second[8] = '{5, 22, 23, 37, 5, 9, 2, 13};
+    int edit_third[3] = '{25, 13, 29};
 
     edit_segment = make_segment(0, 'h11);
     busy_segment = make_segment(2, 'h33);
@@ -1541,6 +1546,40 @@ module l2p_tb;
     end
     wait_idle();
 
+    // Chained pairs: the first moves the fences or edits a middle group, the second edits another group. After the
+    // trim of two extents the second edit lands at position 3, just past the fence the old map had there.
+    chain_segment = make_segment(1, 'h44);
+    fill_now(chain_segment, 2, pattern_map(48, 256, 200, 34'h0_0050_0000, 1'b0), 1'b0);
+    foreach (edit_first[i]) begin
+      queue_measured(split_extent(chain_segment, edit_first[i]), 1'b0);
+      queue_measured(rewrite_extent(chain_segment, edit_second[i]), 1'b0);
+      wait_idle();
+      map = cached_map(chain_segment);
+      value = extent_at(map, edit_first[i]);
+      next = extent_at(map, edit_first[i] + 1);
+      queue_measured(make_update(OP_TRIM, {chain_segment, value.start}, extent_last(next) - int'(value.start), '0, '0),
+                     1'b0);
+      queue_measured(rewrite_extent(chain_segment, 4 * (edit_second[i] / 4) + 5), 1'b0);
+      wait_idle();
+      sweep_segment(chain_segment);
+      wait_idle();
+    end
+
+    // Chains of three: a trim in group 0 moves the fences, an edit in a high group follows, and the third edit
+    // lands at position 3 of a middle group, where only the fences after the trim place it correctly
+    foreach (edit_third[i]) begin
+      map = cached_map(chain_segment);
+      value = extent_at(map, 0);
+      next = extent_at(map, 1);
+      queue_measured(make_update(OP_TRIM, {chain_segment, value.start}, extent_last(next) - int'(value.start), '0, '0),
+                     1'b0);
+      queue_measured(rewrite_extent(chain_segment, int'(map.count) - 2), 1'b0);
+      queue_measured(rewrite_extent(chain_segment, edit_third[i]), 1'b0);
+      wait_idle();
+      sweep_segment(chain_segment);
+      wait_idle();
+    end
+
     // Alternating between two segments on different banks
     for (int i = 0; i < 8; i++) begin
       queue_measured(rewrite_extent(i % 2 ? busy_segment : edit_segment, i), i > 0);
@@ -1593,8 +1632,9 @@ module l2p_tb;
   endtask
 
   // FILLS, STATUS CODES AND COUNT EDGES
-  // An update is accepted, then a fill of its slot is offered some cycles after.
-  task automatic fill_race(int bank, int slot, bit victim_dirty, int delay);
+  // An update is accepted, then a fill of its slot is offered some cycles after. A long update splits extent 0
+  // of a 62-extent segment, so it rewrites every group and holds the pin while the fill queries the slot.
+  task automatic fill_race(int bank, int slot, bit victim_dirty, int delay, bit long_update = 1'b0);
     logic [SEGMENT_W-1:0] victim;
     logic [SEGMENT_W-1:0] incoming;
     segment_map_t prior;
@@ -1605,10 +1645,18 @@ module l2p_tb;
     int matched;
 
     victim = new_segment(bank);
-    fill_now(victim, slot, random_map(20, 0), victim_dirty);
+    if (long_update) begin
+      fill_now(victim, slot, pattern_map(62, 256, 200, 34'h0_0D00_0000, 1'b0), victim_dirty);
+    end else begin
+      fill_now(victim, slot, random_map(20, 0), victim_dirty);
+    end
     prior = cached_map(victim);
     value = extent_at(prior, 3);
-    record = make_update(OP_WRITE, {victim, value.start}, 0, 34'h3_0000_0000, '0);
+    if (long_update) begin
+      record = split_extent(victim, 0);
+    end else begin
+      record = make_update(OP_WRITE, {victim, value.start}, 0, 34'h3_0000_0000, '0);
+    end
     record.allow_miss = 1'b1;
     update_queue.push_back(record);
     while (record.accepted == 0) begin
@@ -1644,12 +1692,63 @@ module l2p_tb;
     end else if (flushed) begin
       fail($sformatf("fill race (delay %0d): update MISS on a clean victim, yet it was flushed", delay));
     end
-    $display("fill race, %s victim, fill %0d cycles after the update: update %s", victim_dirty ? "dirty" : "clean",
-             delay, record.actual == ST_OK ? "applied before the eviction" : "answered MISS");
+    $display("fill race, %s victim in bank %0d slot %0d, fill %0d cycles after the %0s update: update %s",
+             victim_dirty ? "dirty" : "clean", bank, slot, delay, long_update ? "long" : "short",
+             record.actual == ST_OK ? "applied before the eviction" : "answered MISS");
     sweep_segment(victim);
     sweep_segment(incoming);
     wait_idle();
   endtask
+
+  // Two updates of one segment, the second chained on the first, then a fill of their slot offered right after
+  // the first response. The second update inherits the pin, so the fill must wait for its commit.
+  task automatic fill_after_chain(int bank, int slot, bit victim_dirty);
+    logic [SEGMENT_W-1:0] victim;
+    logic [SEGMENT_W-1:0] incoming;
+    update_record_c first;
+    update_record_c second;
+    fill_job_c job;
+
+    victim = new_segment(bank);
+    fill_now(victim, slot, pattern_map(56, 256, 200, 34'h0_0E00_0000, 1'b0), victim_dirty);
+    first = rewrite_extent(victim, 53);
+    second = split_extent(victim, 0);
+    update_queue.push_back(first);
+    update_queue.push_back(second);
+    while (first.answered < 0) begin
+      @(posedge clk);
+    end
+
+    incoming = new_segment(bank);
+    job = make_fill(incoming, slot, random_map(12, 0), 1'b0);
+    job.force_start = 1'b1;
+    fill_queue.push_back(job);
+    wait_idle();
+    if (job.victim_flush == null || !job.victim_flush.done || job.victim_flush.matched != 0) begin
+      fail($sformatf("fill after a chain in bank %0d slot %0d: the victim flush does not hold both updates", bank,
+                     slot));
+    end
+    $display("fill after a chain, bank %0d slot %0d: second update answered %0d cycles after the first", bank, slot,
+             second.answered - first.answered);
+
+    // The last commit of the chain unpins, so a second fill of the slot proceeds
+    fill_now(new_segment(bank), slot, random_map(8, 0), 1'b0);
+    sweep_segment(victim);
+    sweep_segment(incoming);
+    sweep_segment(slot_segment(bank, slot));
+    wait_idle();
+  endtask
+
+  // Extents of 200 LBAs every 256, each mapped to base plus its LBA, so one GC_MOVE can match them all
+  function automatic segment_map_t linear_map(int count, logic [PPA_W-1:0] base);
+    segment_map_t map;
+    map = '0;
+    map.count = COUNT_W'(count);
+    for (int i = 0; i < count; i++) begin
+      map.image[i*EXTENT_W +: EXTENT_W] = make_extent(i * 256, i * 256 + 199, base + PPA_W'(i * 256), 1'b1);
+    end
+    return map;
+  endfunction
 
   task automatic test_fill_edges();
     logic [SEGMENT_W-1:0] segment;
@@ -1682,6 +1781,16 @@ module l2p_tb;
       fill_race(2, 6, 1'b1, delay);
     end
 
+    // Fill of a slot pinned by a long update, on every slot
+    for (int s = 0; s < SLOTS; s++) begin
+      fill_race(s % BANKS, s, s[0], s % 8, 1'b1);
+    end
+
+    // Fill right after the first response of a chain, on every slot
+    for (int s = 0; s < SLOTS; s++) begin
+      fill_after_chain((s + 1) % BANKS, s, s[1]);
+    end
+
     // GC_MOVE stale over part of its range
     segment = new_segment(3);
     fill_now(segment, 7, random_map(16, 0), 1'b0);
@@ -1695,6 +1804,26 @@ module l2p_tb;
     fill_now(segment, 8, pattern_map(2, 100, 100, 34'h5000, 1'b1), 1'b0);
     run_update(make_update(OP_GC_MOVE, {segment, 14'd50}, 199, 34'h2_3333_0000, 34'h5000 + 50));
     run_update(make_update(OP_GC_MOVE, {segment, 14'd50}, 99, 34'h2_3333_0000, 34'h5000 + 50));
+    sweep_segment(segment);
+    wait_idle();
+
+    // GC_MOVE over two extents whose PPAs follow the LBA across a hole, at every extent position
+    segment = new_segment(0);
+    fill_now(segment, 4, linear_map(24, 34'h0_0600_0000), 1'b0);
+    for (int i = 1; i < 10; i++) begin
+      run_update(make_update(OP_GC_MOVE, {segment, OFFSET_W'((i - 1) * 256)}, 256 + 199, 34'h2_4444_0000,
+                             34'h0_0600_0000 + PPA_W'((i - 1) * 256)));
+    end
+    run_update(make_update(OP_GC_MOVE, {segment, 14'd0}, 20 * 256 + 199, 34'h2_4444_0000, 34'h0_0600_0000));
+
+    // GC_MOVE whose old PPA is wrong only above the offset bits
+    for (int bit_index = OFFSET_W; bit_index < PPA_W; bit_index += 3) begin
+      value = extent_at(cached_map(segment), 5 + bit_index % 4);
+      run_update(make_update(OP_GC_MOVE, {segment, value.start + 14'd7}, 50, 34'h2_5555_0000,
+                             (value.base + 34'd7) ^ (PPA_W'(1) << bit_index)));
+    end
+    value = extent_at(cached_map(segment), 11);
+    run_update(make_update(OP_GC_MOVE, {segment, value.start + 14'd7}, 50, 34'h2_5555_0000, value.base + 34'd7));
     sweep_segment(segment);
     wait_idle();
 
