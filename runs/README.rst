@@ -14,4 +14,5 @@ r03    385864a  l2p_update  placement  -0.651    -892     --    --        --   f
 r03    ababe0e  l2p_update  placement  +0.0012   0        --    --        --   28,453 placed
 r04    f0f6cf5  l2p_top     placement  -0.227    -1.444   --    --        --   older update views
 r04    f4e3d5a  l2p_top     placement  +0.0007   0        --    --        --   20,310 placed in the spine
+r05    1be7efd  all         mutants    --        --       --    --        --   see r05
 =====  =======  ==========  =========  ========  =======  ====  ========  ===  =========================

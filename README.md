@@ -49,15 +49,17 @@ Closed:
   tables (doc/plan.rst), review table (doc/design_review.rst)
 - Murphi models of the slot protocol and the bank pipeline (`make model`)
 - RTL of every unit at full size, the top-level bench against a reference
-  model (nine runs), mutants at every level in CI
+  model (nine runs), mutants at every level in CI (bank 29 of 30 and 18 of
+  20, update 29 and 19, top 30 and 20; r05, 1be7efd)
 - constraints by level and mode, the flow through placement of every level,
   the floorplan check and early sign-off in CI
 
 Open:
 - clock trees, hold, routing, GDS, hand-off views and a full `signoff run`
   at any level; scan chains are swapped in but not stitched
-- surviving mutants: 6 at the bank, 6 at the update partition, 1 at the top
-  (listed by `signoff run ... --only mutants`); each needs a better test
+- five surviving mutants (bank 3, update 2) that no port shows; the reason
+  for each is in runs/r05_mutants.rst, and the update chain case rests on
+  reasoning for chains longer than three
 - the update partition is 55% utilized against 50%, and 24,037 cells against
   21,000; its outline is re-sized at RTL freeze
 - the mirrored banks' M6 pins sit 8 nm off the top's M6 tracks (r04)
@@ -67,6 +69,10 @@ Open:
   (38,000, 42,000 and 24,000 against 19,000, 21,000 and 12,000); the project
   holds itself to the statement's figures
 - coverage is not yet collected
+- of the Murphi counterexamples, the bench replays the fill and ring races
+  against a pin (CE-2, CE-3) and the fill after a chained update (CE-4); the
+  buffer reuse after an invalidate and refill (CE-1) and a lookup just ahead
+  of a fill header (CE-5) have no directed bench case yet
 
 ## Use
 
