@@ -90,7 +90,7 @@ var
   flush_sent: GroupCount;
   flush_back: GroupCount;
 
--- HELPERS
+-- PROCEDURES
 
 procedure empty(var stage: Stage);
 begin

@@ -149,7 +149,7 @@ var
   ring_commands: 0..RING_COMMANDS;
   bank_owner: BankOwner;
 
--- HELPERS
+-- PROCEDURES
 
 function requester_of(k: UpdateIndex): Requester;
 begin
