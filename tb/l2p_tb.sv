@@ -216,6 +216,8 @@ module l2p_tb;
   fill_job_c fill_queue[$];
   fill_job_c fill_current;
   int fill_beat = 0;
+  fill_job_c chained_fill;                                     // update follows its last beat
+  update_record_c chained_update;
 
   // RING AGENT
   ring_frame_c ring_send_queue[$];
@@ -475,6 +477,11 @@ module l2p_tb;
     fence_valid = 1'b0;
     fence_segments.delete();
     stat_fills++;
+    if (chained_update != null && job == chained_fill) begin
+      update_queue.push_front(chained_update);
+      chained_update = null;
+      chained_fill = null;
+    end
   endfunction
 
   // CORE RESET MODEL
@@ -1750,6 +1757,101 @@ module l2p_tb;
     return map;
   endfunction
 
+  // Update, invalidate, refill, update
+  task automatic refill_after_update(int bank, int slot, int variant);
+    logic [SEGMENT_W-1:0] segment;
+    logic [LBA_W-1:0] first_lba;
+    segment_map_t refill_map;
+    update_record_c first;
+    update_record_c second;
+    fill_job_c job;
+    logic [15:0] done;
+    int second_index;
+
+    segment = new_segment(bank);
+    fill_now(segment, slot, pattern_map(40, 256, 200, 34'h0_0F00_0000, 1'b0), 1'b0);
+    first = split_extent(segment, 10 + variant);
+    first_lba = first.request.lba;
+    run_update(first);
+    if (first.status != ST_OK || first.actual != ST_OK) begin
+      fail($sformatf("refill after update: first update answered %0d", first.actual));
+    end
+    ring_command(2, bank, slot, done);
+
+    // Same group or later
+    refill_map = pattern_map(24, 512, 300, 34'h1_1000_0000 + (PPA_W'(variant) << 20), 1'b0);
+    second_index = variant[0] ? 17 : 6;
+    second = make_update(variant[1] ? OP_TRIM : OP_WRITE, {segment, OFFSET_W'(second_index * 512 + 7)}, 2,
+                         variant[1] ? '0 : 34'h2_6600_0000 + (PPA_W'(variant) << 12), '0);
+    job = make_fill(segment, slot, refill_map, 1'b0);
+    chained_fill = job;
+    chained_update = second;
+    fill_queue.push_back(job);
+    wait_idle();
+    if (second.status != ST_OK) begin
+      fail($sformatf("refill after update: second update expected %0d", second.status));
+    end
+    $display("refill after update, bank %0d slot %0d: last beat cycle %0d, second update accepted cycle %0d", bank,
+             slot, job.last_cycle, second.accepted);
+
+    host_queue.push_back(first_lba);
+    gc_queue.push_back(first_lba);
+    host_queue.push_back(second.request.lba);
+    gc_queue.push_back({segment, OFFSET_W'(second_index * 512 + 10)});
+    sweep_segment(segment);
+    wait_idle();
+    ring_command(1, bank, slot, done);
+    wait_idle();
+  endtask
+
+  // Lookup ahead of a fill
+  task automatic lookup_before_fill(int port, int ahead, int bank, int slot);
+    logic [SEGMENT_W-1:0] victim;
+    logic [SEGMENT_W-1:0] incoming;
+    logic [LBA_W-1:0] lba;
+    lookup_expect_c entry;
+    fill_job_c job;
+    extent_t value;
+
+    entry = null;
+    victim = new_segment(bank);
+    fill_now(victim, slot, pattern_map(64, 256, 200, 34'h0_0C00_0000, 1'b0), 1'b0);
+    wait_cycles(20);                                          // fill engine idle
+    value = extent_at(cached_map(victim), 5 + 8 * ahead + 4 * port);
+    lba = {victim, value.start + 14'd17};
+    incoming = new_segment(bank);
+    job = make_fill(incoming, slot, pattern_map(64, 256, 200, 34'h1_0C00_0000, 1'b0), 1'b0);
+
+    @(negedge clk);
+    if (port == 0) begin
+      host_queue.push_back(lba);
+    end else begin
+      gc_queue.push_back(lba);
+    end
+    for (int step = 0; step < 200; step++) begin
+      if (step == ahead) begin
+        fill_queue.push_back(job);
+      end
+      if (entry == null && lookups_pending[port].size() > 0) begin
+        entry = lookups_pending[port][0];
+      end
+      if (entry != null && job.header_cycle >= 0) begin
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+    if (entry == null) begin
+      fail($sformatf("lookup %h before a fill was not accepted", lba));
+    end else begin
+      $display("lookup %0d cycles before a fill, %s port: accepted cycle %0d, header taken cycle %0d", ahead,
+               port == 0 ? "host" : "GC", entry.accepted, job.header_cycle);
+    end
+    sweep_segment(victim);
+    sweep_segment(incoming);
+    wait_idle();
+  endtask
+
   task automatic test_fill_edges();
     logic [SEGMENT_W-1:0] segment;
     logic [SEGMENT_W-1:0] other;
@@ -1883,6 +1985,19 @@ module l2p_tb;
       run_update(rewrite_extent(segment, i));
     end
     sweep_segment(segment);
+    wait_idle();
+
+    // Update after invalidate and refill
+    for (int variant = 0; variant < 4; variant++) begin
+      refill_after_update(variant, 12 + variant, variant);
+    end
+
+    // Lookup ahead of a fill
+    for (int port = 0; port < 2; port++) begin
+      for (int ahead = 0; ahead < 4; ahead++) begin
+        lookup_before_fill(port, ahead, (ahead + port) % BANKS, 13);
+      end
+    end
     clean_all_dirty();
   endtask
 

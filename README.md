@@ -69,10 +69,9 @@ Open:
   (38,000, 42,000 and 24,000 against 19,000, 21,000 and 12,000); the project
   holds itself to the statement's figures
 - coverage is not yet collected
-- of the Murphi counterexamples, the bench replays the fill and ring races
-  against a pin (CE-2, CE-3) and the fill after a chained update (CE-4); the
-  buffer reuse after an invalidate and refill (CE-1) and a lookup just ahead
-  of a fill header (CE-5) have no directed bench case yet
+- the bench replays every Murphi counterexample (CE-1 to CE-5) in
+  `test=fill_edges`, but that CE-1's update is offered in the cycle after
+  the refill's last beat is printed, not checked
 
 ## Use
 
