@@ -1,3 +1,7 @@
+# THREADS
+# The top's detailed route is the longest step of the flow, so the top runs on eight threads.
+set_thread_count 8
+
 # LIBRARIES
 set vts {RVT LVT SLVT}
 set corners {slow fast}
