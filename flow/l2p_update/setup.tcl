@@ -1,3 +1,8 @@
+# THREADS
+# The update's detailed route is the longest of the partitions and is on the way to the top, so it runs on
+# eight threads.
+set_thread_count 8
+
 # LIBRARIES
 set vts {RVT LVT SLVT}
 set corners {slow fast}
