@@ -67,7 +67,11 @@
    "+test=conflicts",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ring",
-   "+test=ring_resets"
+   "+test=ring_resets",
+   "+test=flush_pin",
+   "+test=overlap_updates",
+   "+test=fill_last_beat",
+   "+test=group_boundary"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_bank0"

@@ -193,3 +193,60 @@ models run under ``make model``.
      - None. The wait is a conflict, outside the latency bound, and is
        reported.
      - ``test=conflicts``
+   * - R13. An update can change a slot whose write-back has already started.
+     - A ring clean of dirty slot 5 stalls on ``flush_tready`` after groups 0
+       to 3. A WRITE into group 0 of that segment pins the slot and commits,
+       the write-back resumes with groups 4 to 7 of the new image, and the
+       slot is marked clean, so a later eviction loses the update. An eviction
+       has the same gap.
+     - high
+     - The clean and the victim write-back hold the segment's lock, and an
+       update to a locked segment waits in the top's port register. After a
+       clean it applies and leaves the slot dirty; after an eviction it is
+       answered MISS. The interface specification, section Ordering rules,
+       gives both outcomes.
+     - ``test=flush_pin`` (write-back held after group 3, in both variants)
+   * - R14. Overlapping updates to one segment use a stale extent count.
+     - Two WRITEs that each add two extents reach a 62-extent segment less
+       than 24 cycles apart. The second query returns the count before the
+       first commit, so the second update is taken as unable to overflow and
+       reaches 66 extents, and the first commit unpins a slot that the second
+       still uses.
+     - high
+     - An update accepted for the segment of the update ahead of it before
+       that update's commit follows it in a chain. It takes the count, fences
+       and groups from the first update's decided result and sends no query,
+       and the pin passes to the last update of the chain.
+     - ``test=overlap_updates`` (62 extents answer OK then FULL, with and
+       without a fill between the commits)
+   * - R15. The top's IR-drop check had no load for the partitions.
+     - The top's M7 straps carry all five partitions, 48 mW of SRAM among
+       them, but no power figure for the partitions was given at the top, so
+       its 1.0% check could pass with the top's own cells as the only load.
+     - medium
+     - At the top each copy of a partition is loaded with the power of that
+       partition's own sign-off run, which counts each SRAM at 3 mW. The top's
+       run needs the partitions' runs, and its levels check fails without
+       them.
+     - the top's sign-off run (ir)
+   * - R16. A lookup just after a fill's last beat could miss.
+     - The last beat is written in cycle 3 or later and the slot turns valid
+       about cycle 5, while a lookup retried in cycle 1 reaches the tag
+       compare in cycle 3 and returns hit = 0.
+     - medium
+     - The fill holds the new segment's lock from its header until its
+       commit has been issued, so lookups and updates to that segment wait
+       until the slot is valid.
+     - ``test=fill_last_beat`` (requests one to six cycles after the last
+       beat)
+   * - R17. A write at a group boundary could miss its coalesce.
+     - A WRITE of offsets 64 to 71 that continues the last extent of group 0
+       in a 64-extent segment must extend that extent and trim the first
+       extent of group 1. Reading from group 1, whose fence is 64, misses the
+       left neighbour, counts 65 extents and answers FULL.
+     - medium
+     - The search starts at the last group whose fence lies below the
+       range's first offset, so a range that starts on a fence also reads the
+       group below it.
+     - ``test=group_boundary`` (both merge directions at every group
+       boundary)

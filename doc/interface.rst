@@ -96,6 +96,8 @@ extent [a, b]. The new extent is merged with its left neighbour when that
 neighbour ends at a - 1, its base plus its length equals new_ppa, and its
 firmware bit is 0. The same rule merges it with a right neighbour that
 starts at b + 1 with base new_ppa + length_m1 + 1. No other extents merge.
+Both merges apply wherever the neighbour is stored, also when a is the fence
+of a group and the left neighbour is the last extent of the group below.
 B0 adds one condition to both merges: the superblock numbers
 (PPA[33:20]) of the two extents are equal.
 
@@ -179,15 +181,20 @@ update is accepted in the cycle of its transfer and answered on
 update partition takes a new request while the previous one waits for its
 write acknowledges and commit, so at most two updates are in flight.
 
-An update that follows another on the same segment starts from the segment
-buffer, without reading the bank, only when its metadata answer shows the
-slot still pinned (``md_rsp_pinned`` = 1), so the slot cannot have been
-invalidated and refilled in between. A commit is not sent while a later
-update's metadata answer is outstanding, and it carries ``cm_unpin`` = 0 when
-that answer names the same slot. An update answered STALE or FULL unpins its
-slot with a commit that carries the unchanged count and fences, which also
-marks the slot dirty. MISS sends no commit. RANGE takes no lock and sends no
-query.
+An update accepted for the same segment before the previous update has sent
+its commit follows that update in a chain and sends no metadata query. Its
+count and fences are the previous update's decided result, and its groups
+come from the segment buffer, which holds that result. Only groups below those
+in the buffer are read from the bank, and the previous update does not change
+them. The FULL and STALE checks therefore include the previous edit, so two
+WRITEs that each add two extents to a 62-extent segment are answered OK and
+FULL. The previous commit carries ``cm_unpin`` = 0 and the pin passes to the
+chained update, so the slot stays pinned until the last update of a chain
+commits. An update accepted after the previous commit has been sent queries
+the bank, and the answer includes that commit. An update answered STALE or
+FULL unpins its slot with a commit that carries the unchanged count and
+fences, which also marks the slot dirty. MISS sends no commit. RANGE takes no
+lock and sends no query.
 
 The top holds one update in its port register, so ``upd_req_ready`` is high
 at most every other cycle, and the update response passes through one
@@ -231,37 +238,65 @@ segment at a time. ``flush_tvalid`` is held, with data stable, until
 Ordering rules
 ~~~~~~~~~~~~~~
 
-===========================================================================================  ======================================================================
-requests meeting                                                                             outcome
-===========================================================================================  ======================================================================
-lookup and update on one segment                                                             a lookup accepted after the update's response sees the
-                                                                                             update; one accepted while the update is in flight
-                                                                                             sees the old or the new mapping of its LBA, never a mix
-lookup and fill on one segment                                                               a lookup accepted after the fill's last beat sees the
-                                                                                             filled segment; before it, hit = 0, the old data or the filled segment
-lookup and eviction                                                                          a lookup to the victim returns the old mapping or hit = 0
-lookup and ring invalidate                                                                   the old mapping or hit = 0
-update and fill on one slot                                                                  the slot is pinned from the update's metadata query to
-                                                                                             its commit; the fill waits for the commit
-update accepted after a fill's last sees the filled segment (the update waits for the fill)
-beat
-ring clean or invalidate and a                                                               the command waits until the slot is unpinned
-pinned slot
-two lookups on one bank                                                                      GC first (A0); see above for B0
-engine access and lookup on one                                                              the lookup goes first; the engine access waits, and after
-macro pair                                                                                   4 cycles of waiting lookups to that bank are held back
-two updates                                                                                  applied and answered in acceptance order
-two fills                                                                                    one at a time, in stream order
-fill and ring command on one bank                                                            one at a time, in the order they started; a ring command
-                                                                                             waits for a fill in progress and the reverse
-===========================================================================================  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests meeting
+     - outcome
+   * - lookup and update on one segment
+     - a lookup accepted after the update's response sees the update; one accepted
+       while the update is in flight sees the old or the new mapping of its LBA,
+       never a mix
+   * - lookup and fill on one segment
+     - a lookup granted after the fill's header waits on the fill's lock until the
+       slot is valid, so one accepted after the last beat sees the filled segment;
+       one accepted before it returns hit = 0, the old data or the filled segment
+   * - lookup and eviction
+     - a lookup to the victim returns the old mapping or hit = 0
+   * - lookup and ring invalidate
+     - the old mapping or hit = 0
+   * - update and fill on one slot
+     - the slot is pinned from the update's metadata query to its commit, or to the
+       last commit of its chain; the fill waits for that commit
+   * - update and eviction of its segment
+     - an update that pinned the slot before the fill locked the victim is applied
+       first and written back with the victim; one accepted later waits at the
+       port while the victim is locked and is then answered MISS
+   * - update accepted after a fill's header, on the filled segment
+     - waits at the port until the slot is valid and sees the filled segment, so
+       one accepted after the last beat is never answered MISS
+   * - update and ring clean of its segment
+     - an update accepted while the clean holds the segment's lock waits at the
+       port and is applied after the clean, so the slot is dirty again; one that
+       pinned the slot first is applied before the write-back, which carries it
+   * - ring clean or invalidate and a pinned slot
+     - the command waits until the slot is unpinned
+   * - two lookups on one bank
+     - GC first (A0); see above for B0
+   * - engine access and lookup on one macro pair
+     - the lookup goes first; the engine access waits, and after 4 cycles of
+       waiting lookups to that bank are held back
+   * - two updates
+     - applied and answered in acceptance order
+   * - two updates on one segment
+     - the later one starts from the earlier one's result, so its count, fences
+       and FULL check include the earlier edit; when it is accepted before the
+       earlier commit, the slot stays pinned until the later commit
+   * - two fills
+     - one at a time, in stream order
+   * - fill and ring command on one bank
+     - one at a time, in the order they started; a ring command waits for a fill
+       in progress and the reverse
 
 A lookup accepted before an update and held at the head of its port (by
 another lock) may be granted after the update's lock is set. It then waits
 for the commit and sees the new mapping, so a lookup accepted before an
 update sees the old or the new mapping. An update accepted before a fill
-header that names its slot pins the slot first and is applied before the
-fill's write-back, which then carries the update. The flush header's dirty
+header that names its slot, and passed to the update partition before the
+fill locks the victim, pins the slot first and is applied before the fill's
+write-back, which then carries the update. One still held in the top's port
+register at that time is answered MISS. The flush header's dirty
 bit is 1 for both victim write-backs and ring cleans. The superblock number
 of an extent is taken from its base PPA.
 

@@ -361,14 +361,14 @@ strips, up one strip and down the next, with the chains of one clock within one
 flop of each other. The order depends on the placed database alone, so a flop
 that an ECO adds can join a chain that the same placement gave.
 
-=========  ==========  ===========  ==========  ========================================
-ports      level       clock        chains      flops in each
-=========  ==========  ===========  ==========  ========================================
-0 to 15    banks       ``clk``      4 a bank    1,509 or 1,510
-16 to 19   update      ``clk``      4           1,670 or 1,671
-20 to 22   top         ``clk``      3           1,284 or 1,285
-23         top         ``ring_clk`` 1           141
-=========  ==========  ===========  ==========  ========================================
+=========  ==========  ============  ==========  ========================================
+ports      level       clock         chains      flops in each
+=========  ==========  ============  ==========  ========================================
+0 to 15    banks       ``clk``       4 a bank    1,509 or 1,510
+16 to 19   update      ``clk``       4           1,670 or 1,671
+20 to 22   top         ``clk``       3           1,284 or 1,285
+23         top         ``ring_clk``  1           141
+=========  ==========  ============  ==========  ========================================
 
 The top passes ports 0 to 19 straight to the partitions (``u_bankN`` holds ports
 4N to 4N + 3). SDFH has only an inverted output, so a chain inverts at every flop
@@ -631,6 +631,13 @@ for each partition, because the drops of the levels add.
   supply stripes.
 * The top has the same rails and straps in the spine, and M7 straps across the
   die that land on the partitions' M6 supply pins.
+
+The top's drop is judged with the partitions as loads on its M7 straps. The
+sign-off command loads each copy of a partition with the power of that
+partition's own sign-off run, on the same GDS and RTL, so a bank brings its
+four SRAMs at 3 mW each and its logic at the activity of ``test=workload``.
+The top's run therefore needs both partitions' runs, and its levels check fails
+when one is missing.
 
 RTL freeze
 ----------

@@ -238,6 +238,26 @@ module l2p_tb;
 
   int ring_gap_after = 0;
 
+  // DIRECTED TIMING
+  int flush_hold_beats = -1;                                   // hold flush_tready low after this many data beats
+  longint flush_stall_since = -1;
+  int commit_watch_bank = -1;
+  int commit_watch_slot = -1;
+  longint commit_cycles[$];
+  bit commit_unpins[$];
+  fill_job_c fill_on_commit;                                   // offered in the cycle of the next watched commit
+  bit query_watch_valid = 1'b0;
+  logic [SEGMENT_W-1:0] query_watch_segment;
+  longint query_cycles[$];
+  fill_job_c timed_fill;                                       // requests offered to transfer timed_delay cycles
+  int timed_delay = 1;                                         // after this fill's last beat
+  bit timed_lookup_valid = 1'b0;
+  logic [LBA_W-1:0] timed_lookup_lba [2];
+  update_record_c timed_update;
+  bit probe_armed [2] = '{1'b0, 1'b0};
+  logic [LBA_W-1:0] probe_lba [2];
+  lookup_expect_c probe_entry [2];
+
   // LOOKUP OPTIONS
   function automatic void add_current_options(lookup_expect_c entry);
     logic [SEGMENT_W-1:0] segment;
@@ -352,6 +372,10 @@ module l2p_tb;
       entry.head_since = cycle;
     end
     entry.in_window = latency_window;
+    if (probe_armed[port] && lba == probe_lba[port]) begin
+      probe_entry[port] = entry;
+      probe_armed[port] = 1'b0;
+    end
     lookups_pending[port].push_back(entry);
     stat_lookups[port]++;
   endfunction
@@ -367,6 +391,11 @@ module l2p_tb;
     bank = int'(segment[1:0]);
     slot = find_slot(segment);
     record.accepted = cycle;
+    if (flush_active && flush_entry != null) begin
+      record.flush_beats_seen = flush_beat;
+      record.flush_segment_seen = flush_entry.segment;
+      record.flush_held_seen = flush_hold_beats >= 0 && flush_beat >= flush_hold_beats;
+    end
     record.pre_cached = slot >= 0 && !slot_evicting[bank][slot];
     record.slot = slot;
     if (slot >= 0) begin
@@ -629,6 +658,9 @@ module l2p_tb;
     end
 
     void'(lookups_pending[port].pop_front());
+    head.answered = 1'b1;
+    head.answer_hit = hit;
+    head.answer_ppa = ppa;
     if (lookups_pending[port].size() > 0) begin
       lookups_pending[port][0].head_since = cycle + 1;
     end
@@ -740,6 +772,25 @@ module l2p_tb;
       flush_transfer(flush_tdata, flush_tlast);
     end
 
+    // Watched commits and metadata queries of the update partition
+    if (commit_watch_bank >= 0 && dut.u_update.cm_valid && dut.u_update.cm_ready
+        && int'(dut.u_update.cm_bank) == commit_watch_bank && int'(dut.u_update.cm_slot) == commit_watch_slot) begin
+      commit_cycles.push_back(cycle);
+      commit_unpins.push_back(dut.u_update.cm_unpin);
+      if (fill_on_commit != null) begin
+        fill_queue.push_front(fill_on_commit);
+        fill_on_commit = null;
+      end
+    end
+    if (query_watch_valid && dut.u_update.md_valid
+        && {dut.u_update.md_tag, dut.u_update.md_bank} == query_watch_segment) begin
+      query_cycles.push_back(cycle);
+    end
+    if (flush_hold_beats >= 0 && flush_active && flush_beat == flush_hold_beats && flush_tvalid && !flush_tready
+        && flush_stall_since < 0) begin
+      flush_stall_since = cycle;
+    end
+
     // Stalls
     for (int p = 0; p < 2; p++) begin
       if (lookups_pending[p].size() > 0 && cycle - lookups_pending[p][0].accepted > stall_age_limit) begin
@@ -799,6 +850,22 @@ module l2p_tb;
   task automatic drive_cycle();
     logic [LBA_W-1:0] lba;
     update_record_c record;
+
+    // Requests timed after a fill's last beat
+    if (timed_fill != null) begin
+      if (timed_fill.last_cycle >= 0 && cycle >= timed_fill.last_cycle + timed_delay - 1) begin
+        if (timed_lookup_valid) begin
+          host_queue.push_front(timed_lookup_lba[0]);
+          gc_queue.push_front(timed_lookup_lba[1]);
+          timed_lookup_valid = 1'b0;
+        end
+        if (timed_update != null) begin
+          update_queue.push_front(timed_update);
+          timed_update = null;
+        end
+        timed_fill = null;
+      end
+    end
 
     // Lookups
     if (host_offer_taken || !host_req_valid) begin
@@ -873,7 +940,11 @@ module l2p_tb;
     host_rsp_ready <= $urandom_range(99) >= backpressure_percent;
     gc_rsp_ready <= $urandom_range(99) >= backpressure_percent;
     upd_rsp_ready <= $urandom_range(99) >= backpressure_percent && !update_response_hold;
-    flush_tready <= $urandom_range(99) >= flush_backpressure_percent;
+    if (flush_hold_beats >= 0 && flush_active && flush_beat >= flush_hold_beats) begin
+      flush_tready <= 1'b0;
+    end else begin
+      flush_tready <= $urandom_range(99) >= flush_backpressure_percent;
+    end
   endtask
 
   // LOOKUP GENERATION
@@ -2183,6 +2254,414 @@ module l2p_tb;
     wait_idle();
   endtask
 
+  // WRITE-BACK MET BY AN UPDATE
+  // The write-back of a dirty slot, by a ring clean or by a fill's eviction, is held after the data beats of groups
+  // 0 to 3, and a WRITE that inserts an extent in group 0 of that segment is offered while it is held. The update
+  // waits for the clean and applies after it, so the slot stays dirty, or meets an eviction and answers MISS.
+  task automatic flush_pin_case(bit eviction, int bank, int slot);
+    logic [SEGMENT_W-1:0] segment;
+    segment_map_t prior;
+    segment_map_t result;
+    update_record_c record;
+    flush_expect_c expected;
+    fill_job_c job;
+    fill_job_c later;
+    logic [31:0] prior_status;
+    logic [31:0] status;
+    logic [15:0] done;
+    longint deadline;
+    longint released;
+    int hold_beats;
+    string name;
+
+    name = eviction ? "eviction" : "ring clean";
+    hold_beats = 4 / GROUPS_PER_BEAT;
+    segment = new_segment(bank);
+    fill_now(segment, slot, pattern_map(40, 256, 200, 34'h0_1400_0000, 1'b0), 1'b1);
+    prior = cached_map(segment);
+    record = make_update(OP_WRITE, {segment, 14'd460}, 9, 34'h2_7000_0000, '0);
+    record.status = apply_update(prior, record.request, 1'b1, superblock_rule, result);
+    if (record.status != ST_OK || result.count != 41 || extent_at(result, 2).start != 14'd460 || group_of(2) != 0) begin
+      fail("flush_pin: the WRITE does not insert one extent in group 0");
+    end
+    commit_cycles.delete();
+    query_cycles.delete();
+    query_watch_segment = segment;
+    query_watch_valid = 1'b1;
+    flush_stall_since = -1;
+    flush_hold_beats = hold_beats;
+    job = null;
+
+    fork
+      begin
+        if (eviction) begin
+          job = make_fill(new_segment(bank), slot, pattern_map(30, 512, 100, 34'h1_5000_0000, 1'b0), 1'b1);
+          fill_queue.push_back(job);
+        end else begin
+          expected = new();
+          expected.segment = segment;
+          expected.slot = slot;
+          expected.maps.push_back(prior);
+          expected.maps.push_back(result);
+          flushes_expected.push_back(expected);
+          command_pending_valid = 1'b1;
+          ring_read(8'h28, prior_status);
+          ring_write(8'h28, command_word(1, bank, slot));
+          command_wait(1, bank, slot, prior_status, status);
+        end
+      end
+      begin
+        deadline = cycle + 4000;
+        while (flush_stall_since < 0 && cycle < deadline) begin
+          @(posedge clk);
+        end
+        if (flush_stall_since < 0) begin
+          fail($sformatf("flush_pin %s: the write-back never stalled after %0d data beats", name, hold_beats));
+        end else begin
+          wait_cycles(4);
+          update_queue.push_back(record);
+          while (record.accepted == 0 && cycle < deadline) begin
+            @(posedge clk);
+          end
+          wait_cycles(150);
+        end
+        released = cycle;
+        flush_hold_beats = -1;
+      end
+    join
+    wait_idle();
+    query_watch_valid = 1'b0;
+
+    // The corner: the WRITE was taken while the write-back of its own segment stood after group 3
+    if (record.accepted == 0 || record.flush_beats_seen != hold_beats || !record.flush_held_seen
+        || record.flush_segment_seen != segment) begin
+      fail($sformatf("flush_pin %s: corner not reached, WRITE accepted cycle %0d with %0d flush beats sent (held %0d)",
+                     name, record.accepted, record.flush_beats_seen, record.flush_held_seen));
+    end
+    if (eviction) begin
+      expected = job.victim_flush;
+    end
+    if (expected == null || !expected.done || expected.matched < 0) begin
+      fail($sformatf("flush_pin %s: no consistent write-back of segment %h", name, segment));
+    end
+    $display("flush_pin %s: bank %0d slot %0d write-back held after groups 0-%0d from cycle %0d to %0d, WRITE accepted cycle %0d, metadata query cycle %0d, answered %0d in cycle %0d, write-back image %s",
+             name, bank, slot, hold_beats * GROUPS_PER_BEAT - 1, flush_stall_since, released, record.accepted,
+             query_cycles.size() > 0 ? query_cycles[0] : -1, record.actual, record.answered,
+             expected == null || expected.matched < 0 ? "none" : expected.matched == 0 ? "old" : "new");
+    if (record.answered >= 0 && record.answered < released) begin
+      $display("flush_pin %s: the WRITE was answered while the write-back of its slot was held", name);
+    end
+    if (query_cycles.size() > 0 && query_cycles[0] < released) begin
+      $display("flush_pin %s: the WRITE queried the slot while the write-back was held", name);
+    end
+
+    if (eviction) begin
+      // The incoming segment must be untouched by the WRITE
+      sweep_segment(segment);
+      sweep_segment(job.segment);
+      wait_idle();
+      ring_command(1, bank, slot, done);
+      wait_idle();
+      return;
+    end
+
+    // A WRITE applied after the clean leaves the slot dirty, so the next eviction writes the new version back
+    command_pending_valid = 1'b0;
+    if (expected != null && expected.matched == 1) begin
+      slot_dirty[bank][slot] = 0;
+    end
+    sweep_segment(segment);
+    wait_idle();
+    later = make_fill(new_segment(bank), slot, random_map(10, 0), 1'b0);
+    fill_queue.push_back(later);
+    wait_idle();
+    if (record.actual == ST_OK && (expected == null || expected.matched == 0)) begin
+      if (later.victim_flush == null || !later.victim_flush.done || later.victim_flush.matched != 0) begin
+        fail($sformatf("flush_pin %s: the eviction after the clean did not write back the WRITE (update lost)", name));
+      end else begin
+        $display("flush_pin %s: the eviction after the clean wrote back the new version (%0d extents)", name,
+                 result.count);
+      end
+    end
+  endtask
+
+  task automatic test_flush_pin();
+    fill_all(4, 20, 0);
+    flush_pin_case(1'b0, 1, 5);
+    flush_pin_case(1'b1, 1, 5);
+    flush_pin_case(1'b0, 2, 9);
+    flush_pin_case(1'b1, 3, 5);
+    clean_all_dirty();
+  endtask
+
+  // OVERLAPPING UPDATES TO ONE SEGMENT
+  // Two splits of one segment, offered back to back. From 62 extents the first makes 64 and the second must answer
+  // FULL; from 60 both apply. In the fill variant a fill of the slot is offered in the cycle of the first commit, so
+  // that its header lands between the two commits; the fill must wait for the second one.
+  task automatic overlap_case(int start_count, bit with_fill, int bank, int slot);
+    logic [SEGMENT_W-1:0] segment;
+    update_record_c first;
+    update_record_c second;
+    fill_job_c job;
+    logic [15:0] done;
+
+    segment = new_segment(bank);
+    fill_now(segment, slot, pattern_map(start_count, 256, 200, 34'h0_1500_0000, 1'b0), 1'b0);
+    first = split_extent(segment, start_count - 4);
+    second = split_extent(segment, 2);
+    commit_cycles.delete();
+    commit_unpins.delete();
+    commit_watch_bank = bank;
+    commit_watch_slot = slot;
+    query_cycles.delete();
+    query_watch_segment = segment;
+    query_watch_valid = 1'b1;
+    job = null;
+    if (with_fill) begin
+      job = make_fill(new_segment(bank), slot, random_map(24, 0), 1'b1);
+      job.force_start = 1'b1;
+      fill_on_commit = job;
+    end
+    update_queue.push_back(first);
+    update_queue.push_back(second);
+    wait_idle();
+    commit_watch_bank = -1;
+    query_watch_valid = 1'b0;
+    fill_on_commit = null;
+
+    if (first.actual != first.status || second.actual != second.status) begin
+      fail($sformatf("overlap_updates from %0d extents: answered %0d and %0d, expected %0d and %0d", start_count,
+                     first.actual, second.actual, first.status, second.status));
+    end
+    if (start_count == 62 && second.status != ST_FULL) begin
+      fail("overlap_updates: the reference model does not give FULL for the second split");
+    end
+    if (commit_cycles.size() != 2) begin
+      fail($sformatf("overlap_updates from %0d extents: %0d commits on the slot, expected 2", start_count,
+                     commit_cycles.size()));
+    end else if (second.accepted == 0 || second.accepted > commit_cycles[0]) begin
+      fail($sformatf("overlap_updates from %0d extents: corner not reached, the second update (cycle %0d) is not accepted ahead of the first commit (cycle %0d)",
+                     start_count, second.accepted, commit_cycles[0]));
+    end else if (query_cycles.size() > 1 && query_cycles[1] < commit_cycles[0]) begin
+      fail($sformatf("overlap_updates from %0d extents: the second update queried the bank (cycle %0d) ahead of the first commit (cycle %0d), so its count can be stale",
+                     start_count, query_cycles[1], commit_cycles[0]));
+    end else if (commit_unpins[0] || !commit_unpins[1]) begin
+      fail($sformatf("overlap_updates from %0d extents: commit unpin flags %0d then %0d, expected 0 then 1",
+                     start_count, commit_unpins[0], commit_unpins[1]));
+    end
+    if (with_fill) begin
+      if (commit_cycles.size() != 2 || !(job.header_cycle > commit_cycles[0] && job.header_cycle < commit_cycles[1])) begin
+        fail($sformatf("overlap_updates from %0d extents: corner not reached, fill header cycle %0d, commits %p",
+                       start_count, job.header_cycle, commit_cycles));
+      end
+      if (job.victim_flush == null || !job.victim_flush.done || job.victim_flush.matched != 0) begin
+        fail($sformatf("overlap_updates from %0d extents: the victim write-back does not hold both updates",
+                       start_count));
+      end
+    end
+    $display("overlap_updates from %0d extents%s: accepted cycles %0d and %0d, queries %p, answered %0d and %0d, commits %p unpin %p, fill header cycle %0d",
+             start_count, with_fill ? " with a fill" : "", first.accepted, second.accepted, query_cycles, first.actual,
+             second.actual, commit_cycles, commit_unpins, with_fill ? job.header_cycle : -1);
+
+    sweep_segment(segment);
+    if (with_fill) begin
+      sweep_segment(job.segment);
+    end
+    wait_idle();
+    ring_command(1, bank, slot, done);
+    wait_idle();
+  endtask
+
+  task automatic test_overlap_updates();
+    fill_all(4, 20, 0);
+    overlap_case(62, 1'b0, 3, 3);
+    overlap_case(62, 1'b1, 3, 3);
+    overlap_case(60, 1'b0, 0, 3);
+    overlap_case(60, 1'b1, 0, 3);
+    for (int s = 0; s < 4; s++) begin
+      overlap_case(62, 1'b1, s, 4 + s);
+      overlap_case(60, 1'b1, (s + 1) % BANKS, 8 + s);
+    end
+    clean_all_dirty();
+  endtask
+
+  // REQUESTS RIGHT AFTER A FILL'S LAST BEAT
+  // A lookup on each port, or an update, transfers `delay` cycles after the last beat of a fill of its segment.
+  task automatic fill_last_beat_case(int delay, bit update_variant, int bank, int slot);
+    logic [SEGMENT_W-1:0] segment;
+    segment_map_t map;
+    fill_job_c job;
+    update_record_c record;
+    extent_t value;
+    extent_t other;
+    longint deadline;
+
+    segment = new_segment(bank);
+    map = pattern_map(48, 256, 200, 34'h0_1600_0000 + (PPA_W'(delay) << 16), 1'b0);
+    job = make_fill(segment, slot, map, 1'b0);
+    value = extent_at(map, 4 + delay);
+    other = extent_at(map, 40 - delay);
+    record = null;
+    if (update_variant) begin
+      record = make_update(OP_WRITE, {segment, value.start + 14'd3}, 0, 34'h2_8000_0000 + PPA_W'(delay), '0);
+      timed_update = record;
+    end else begin
+      timed_lookup_lba[0] = {segment, value.start + 14'd3};
+      timed_lookup_lba[1] = {segment, other.start + 14'd7};
+      probe_lba = timed_lookup_lba;
+      probe_entry = '{null, null};
+      probe_armed = '{1'b1, 1'b1};
+      timed_lookup_valid = 1'b1;
+    end
+    timed_delay = delay;
+    timed_fill = job;
+    fill_queue.push_back(job);
+
+    // The bench can be idle between the last beat and the timed requests, so wait for them first
+    deadline = cycle + 4000;
+    while (timed_fill != null && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    probe_armed = '{1'b0, 1'b0};
+
+    if (!job.done) begin
+      fail($sformatf("fill_last_beat delay %0d: fill not done", delay));
+      return;
+    end
+    if (update_variant) begin
+      if (record.accepted != job.last_cycle + delay) begin
+        fail($sformatf("fill_last_beat delay %0d: corner not reached, update accepted cycle %0d, last beat cycle %0d",
+                       delay, record.accepted, job.last_cycle));
+      end
+      if (record.actual != ST_OK) begin
+        fail($sformatf("fill_last_beat delay %0d: update accepted %0d cycles after the last beat answered %0d, expected OK",
+                       delay, record.accepted - job.last_cycle, record.actual));
+      end
+      $display("fill_last_beat update, delay %0d: last beat cycle %0d, update accepted cycle %0d, answered %0d", delay,
+               job.last_cycle, record.accepted, record.actual);
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (probe_entry[p] == null || probe_entry[p].accepted != job.last_cycle + delay) begin
+          fail($sformatf("fill_last_beat delay %0d: corner not reached, %s lookup accepted cycle %0d, last beat cycle %0d",
+                         delay, p == 0 ? "host" : "GC", probe_entry[p] == null ? -1 : probe_entry[p].accepted,
+                         job.last_cycle));
+        end else if (!probe_entry[p].answered || probe_entry[p].answer_hit !== 1'b1
+                     || probe_entry[p].answer_ppa !== lookup(map, probe_lba[p][OFFSET_W-1:0])) begin
+          fail($sformatf("fill_last_beat delay %0d: %s lookup %h accepted %0d cycles after the last beat answered hit %0d ppa %h, expected hit 1 ppa %h",
+                         delay, p == 0 ? "host" : "GC", probe_lba[p], probe_entry[p].accepted - job.last_cycle,
+                         probe_entry[p].answer_hit, probe_entry[p].answer_ppa, lookup(map, probe_lba[p][OFFSET_W-1:0])));
+        end else begin
+          $display("fill_last_beat lookup, delay %0d: last beat cycle %0d, %s lookup accepted cycle %0d, hit %0d ppa %h",
+                   delay, job.last_cycle, p == 0 ? "host" : "GC", probe_entry[p].accepted, probe_entry[p].answer_hit,
+                   probe_entry[p].answer_ppa);
+        end
+      end
+    end
+    sweep_segment(segment);
+    wait_idle();
+  endtask
+
+  task automatic test_fill_last_beat();
+    fill_all(4, 20, 0);
+    for (int delay = 1; delay <= 6; delay++) begin
+      fill_last_beat_case(delay, 1'b0, delay % BANKS, 6);
+      fill_last_beat_case(delay, 1'b1, (delay + 1) % BANKS, 7);
+    end
+    clean_all_dirty();
+  endtask
+
+  // WRITE AT A GROUP BOUNDARY
+  // A 64-extent segment in which the last extent of group g ends at offset 64 (g + 1) - 1 and the first of group
+  // g + 1 starts there. The WRITE coalesces with one of them and trims the other, so the count stays at 64. In the
+  // mirrored variant it merges with the extent to its right.
+  function automatic segment_map_t boundary_map(int group, bit mirror);
+    segment_map_t map;
+    int last_index;
+    int boundary;
+    int spacing;
+    int start;
+    map = '0;
+    map.count = COUNT_W'(SEGMENT_EXTENTS);
+    last_index = (group + 1) * EXTENTS_PER_GROUP - 1;
+    boundary = 64 * (group + 1);
+    spacing = (boundary - 16) / last_index;
+    for (int i = 0; i < last_index; i++) begin
+      map.image[i*EXTENT_W +: EXTENT_W] = make_extent(i * spacing, i * spacing + 3, 34'h1_0000_0000 + PPA_W'(i << 8),
+                                                      1'b0);
+    end
+    if (mirror) begin
+      map.image[last_index*EXTENT_W +: EXTENT_W] = make_extent(boundary - 16, boundary - 1, 34'd5000, 1'b0);
+      map.image[(last_index+1)*EXTENT_W +: EXTENT_W] = make_extent(boundary, boundary + 7, 34'd1008, 1'b0);
+    end else begin
+      map.image[last_index*EXTENT_W +: EXTENT_W] = make_extent(boundary - 8, boundary - 1, 34'd1000, 1'b0);
+      map.image[(last_index+1)*EXTENT_W +: EXTENT_W] = make_extent(boundary, boundary + 15, 34'd5000, 1'b0);
+    end
+    for (int i = last_index + 2; i < SEGMENT_EXTENTS; i++) begin
+      start = boundary + 16 + 32 * (i - last_index - 2);
+      map.image[i*EXTENT_W +: EXTENT_W] = make_extent(start, start + 7, 34'h1_8000_0000 + PPA_W'(i << 8), 1'b0);
+    end
+    return map;
+  endfunction
+
+  task automatic group_boundary_case(int group, bit mirror, int bank, int slot);
+    logic [SEGMENT_W-1:0] segment;
+    segment_map_t map;
+    segment_map_t result;
+    update_record_c record;
+    int last_index;
+    int boundary;
+    extent_t left;
+    extent_t right;
+    string problem;
+
+    segment = new_segment(bank);
+    map = boundary_map(group, mirror);
+    problem = check_map(map);
+    last_index = (group + 1) * EXTENTS_PER_GROUP - 1;
+    boundary = 64 * (group + 1);
+    if (problem != "" || group_of(last_index) != group || group_of(last_index + 1) != group + 1
+        || extent_last(extent_at(map, last_index)) != boundary - 1 || extent_at(map, last_index + 1).start != boundary) begin
+      fail($sformatf("group_boundary %0d: corner not reached, map %s", group, problem));
+      return;
+    end
+    fill_now(segment, slot, map, 1'b0);
+    if (mirror) begin
+      record = make_update(OP_WRITE, {segment, OFFSET_W'(boundary - 8)}, 7, 34'd1000, '0);
+    end else begin
+      record = make_update(OP_WRITE, {segment, OFFSET_W'(boundary)}, 7, 34'd1008, '0);
+    end
+    run_update(record);
+    void'(apply_update(map, record.request, 1'b1, superblock_rule, result));
+    left = extent_at(result, last_index);
+    right = extent_at(result, last_index + 1);
+    if (record.status != ST_OK || result.count != SEGMENT_EXTENTS
+        || (mirror ? (left.start != boundary - 16 || extent_last(left) != boundary - 9 || right.start != boundary - 8
+                      || extent_last(right) != boundary + 7 || right.base != 34'd1000)
+                   : (left.start != boundary - 8 || extent_last(left) != boundary + 7 || left.base != 34'd1000
+                      || right.start != boundary + 8 || right.base != 34'd5008))) begin
+      fail($sformatf("group_boundary %0d: reference model result %s", group, format_map(result)));
+    end
+    if (record.actual != ST_OK) begin
+      fail($sformatf("group_boundary %0d%s: WRITE [%0d..%0d] answered %0d, expected OK with 64 extents", group,
+                     mirror ? " mirrored" : "", record.request.lba[OFFSET_W-1:0],
+                     record.request.lba[OFFSET_W-1:0] + record.request.length_m1, record.actual));
+    end
+    $display("group_boundary %0d%s: extents %0d and %0d meet at offset %0d, WRITE [%0d..%0d] to %0d answered %0d",
+             group, mirror ? " mirrored" : "", last_index, last_index + 1, boundary, record.request.lba[OFFSET_W-1:0],
+             record.request.lba[OFFSET_W-1:0] + record.request.length_m1, record.request.new_ppa, record.actual);
+    sweep_segment(segment);
+    wait_idle();
+  endtask
+
+  task automatic test_group_boundary();
+    for (int group = 0; group < GROUPS - 1; group++) begin
+      group_boundary_case(group, 1'b0, group % BANKS, 2);
+      group_boundary_case(group, 1'b1, (group + 2) % BANKS, 3);
+    end
+    clean_all_dirty();
+  endtask
+
   // RESETS
   task automatic core_reset_pulse(real length_ns);
     rst_n = 1'b0;
@@ -2953,6 +3432,10 @@ module l2p_tb;
       "resets": test_resets();
       "ring": test_ring();
       "ring_resets": test_ring_resets();
+      "flush_pin": test_flush_pin();
+      "overlap_updates": test_overlap_updates();
+      "fill_last_beat": test_fill_last_beat();
+      "group_boundary": test_group_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -13,6 +13,9 @@ package l2p_tb_types_pkg;
     longint first_valid = -1;
     bit conflict;
     bit in_window;
+    bit answered;
+    logic answer_hit;
+    logic [PPA_W-1:0] answer_ppa;
     logic [PPA_W:0] options[$];
 
     function void add(logic [PPA_W:0] option);
@@ -62,6 +65,9 @@ package l2p_tb_types_pkg;
     bit measure;                                        // counts towards update_interval_max
     bit followup_valid;                                 // GC lookup offered right after the response
     logic [LBA_W-1:0] followup_lba;
+    int flush_beats_seen = -1;                          // flush data beats sent when accepted, -1 for none
+    logic [SEGMENT_W-1:0] flush_segment_seen;
+    bit flush_held_seen;
   endclass
 
   // FLUSH
