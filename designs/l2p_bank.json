@@ -68,10 +68,7 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ring",
    "+test=ring_resets",
-   "+test=flush_pin",
-   "+test=overlap_updates",
-   "+test=fill_last_beat",
-   "+test=group_boundary"
+   "+test=ordering"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_bank0"

@@ -205,7 +205,7 @@ models run under ``make model``.
        clean it applies and leaves the slot dirty; after an eviction it is
        answered MISS. The interface specification, section Ordering rules,
        gives both outcomes.
-     - ``test=flush_pin`` (write-back held after group 3, in both variants)
+     - ``test=ordering``, ``flush_pin`` (write-back held after group 3, in both variants)
    * - R14. Overlapping updates to one segment use a stale extent count.
      - Two WRITEs that each add two extents reach a 62-extent segment less
        than 24 cycles apart. The second query returns the count before the
@@ -217,8 +217,8 @@ models run under ``make model``.
        that update's commit follows it in a chain. It takes the count, fences
        and groups from the first update's decided result and sends no query,
        and the pin passes to the last update of the chain.
-     - ``test=overlap_updates`` (62 extents answer OK then FULL, with and
-       without a fill between the commits)
+     - ``test=ordering``, ``overlap_updates`` (62 extents answer OK then FULL, with and
+       without a fill between the responses)
    * - R15. The top's IR-drop check had no load for the partitions.
      - The top's M7 straps carry all five partitions, 48 mW of SRAM among
        them, but no power figure for the partitions was given at the top, so
@@ -237,7 +237,7 @@ models run under ``make model``.
      - The fill holds the new segment's lock from its header until its
        commit has been issued, so lookups and updates to that segment wait
        until the slot is valid.
-     - ``test=fill_last_beat`` (requests one to six cycles after the last
+     - ``test=ordering``, ``fill_last_beat`` (requests one to six cycles after the last
        beat)
    * - R17. A write at a group boundary could miss its coalesce.
      - A WRITE of offsets 64 to 71 that continues the last extent of group 0
@@ -248,5 +248,5 @@ models run under ``make model``.
      - The search starts at the last group whose fence lies below the
        range's first offset, so a range that starts on a fence also reads the
        group below it.
-     - ``test=group_boundary`` (both merge directions at every group
+     - ``test=ordering``, ``group_boundary`` (both merge directions at every group
        boundary)

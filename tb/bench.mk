@@ -8,8 +8,7 @@ BENCH_PERIOD_NS := 1.111
 # One run per entry; commas separate the plusargs of a run
 BENCH_RUNS := test=workload test=update_interval test=random,seed=1 test=random,seed=2 \
               test=fill_edges test=conflicts test=resets,verilator+rand+reset+2,verilator+seed+11 \
-              test=ring test=ring_resets test=flush_pin test=overlap_updates test=fill_last_beat \
-              test=group_boundary
+              test=ring test=ring_resets test=ordering
 
 VERILATOR_BENCH := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 

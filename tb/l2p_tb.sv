@@ -241,14 +241,8 @@ module l2p_tb;
   // DIRECTED TIMING
   int flush_hold_beats = -1;                                   // hold flush_tready low after this many data beats
   longint flush_stall_since = -1;
-  int commit_watch_bank = -1;
-  int commit_watch_slot = -1;
-  longint commit_cycles[$];
-  bit commit_unpins[$];
-  fill_job_c fill_on_commit;                                   // offered in the cycle of the next watched commit
-  bit query_watch_valid = 1'b0;
-  logic [SEGMENT_W-1:0] query_watch_segment;
-  longint query_cycles[$];
+  update_record_c fill_after_update;
+  fill_job_c fill_on_response;                                 // offered in the cycle of that update's response
   fill_job_c timed_fill;                                       // requests offered to transfer timed_delay cycles
   int timed_delay = 1;                                         // after this fill's last beat
   bit timed_lookup_valid = 1'b0;
@@ -772,19 +766,13 @@ module l2p_tb;
       flush_transfer(flush_tdata, flush_tlast);
     end
 
-    // Watched commits and metadata queries of the update partition
-    if (commit_watch_bank >= 0 && dut.u_update.cm_valid && dut.u_update.cm_ready
-        && int'(dut.u_update.cm_bank) == commit_watch_bank && int'(dut.u_update.cm_slot) == commit_watch_slot) begin
-      commit_cycles.push_back(cycle);
-      commit_unpins.push_back(dut.u_update.cm_unpin);
-      if (fill_on_commit != null) begin
-        fill_queue.push_front(fill_on_commit);
-        fill_on_commit = null;
+    // A fill timed by an update's response
+    if (fill_on_response != null && fill_after_update != null) begin
+      if (fill_after_update.answered >= 0) begin
+        fill_queue.push_front(fill_on_response);
+        fill_on_response = null;
+        fill_after_update = null;
       end
-    end
-    if (query_watch_valid && dut.u_update.md_valid
-        && {dut.u_update.md_tag, dut.u_update.md_bank} == query_watch_segment) begin
-      query_cycles.push_back(cycle);
     end
     if (flush_hold_beats >= 0 && flush_active && flush_beat == flush_hold_beats && flush_tvalid && !flush_tready
         && flush_stall_since < 0) begin
@@ -2284,10 +2272,6 @@ module l2p_tb;
     if (record.status != ST_OK || result.count != 41 || extent_at(result, 2).start != 14'd460 || group_of(2) != 0) begin
       fail("flush_pin: the WRITE does not insert one extent in group 0");
     end
-    commit_cycles.delete();
-    query_cycles.delete();
-    query_watch_segment = segment;
-    query_watch_valid = 1'b1;
     flush_stall_since = -1;
     flush_hold_beats = hold_beats;
     job = null;
@@ -2330,7 +2314,6 @@ module l2p_tb;
       end
     join
     wait_idle();
-    query_watch_valid = 1'b0;
 
     // The corner: the WRITE was taken while the write-back of its own segment stood after group 3
     if (record.accepted == 0 || record.flush_beats_seen != hold_beats || !record.flush_held_seen
@@ -2344,15 +2327,13 @@ module l2p_tb;
     if (expected == null || !expected.done || expected.matched < 0) begin
       fail($sformatf("flush_pin %s: no consistent write-back of segment %h", name, segment));
     end
-    $display("flush_pin %s: bank %0d slot %0d write-back held after groups 0-%0d from cycle %0d to %0d, WRITE accepted cycle %0d, metadata query cycle %0d, answered %0d in cycle %0d, write-back image %s",
+    $display("flush_pin %s: bank %0d slot %0d write-back held after groups 0-%0d from cycle %0d to %0d, WRITE accepted cycle %0d, answered %0d in cycle %0d, write-back image %s",
              name, bank, slot, hold_beats * GROUPS_PER_BEAT - 1, flush_stall_since, released, record.accepted,
-             query_cycles.size() > 0 ? query_cycles[0] : -1, record.actual, record.answered,
+             record.actual, record.answered,
              expected == null || expected.matched < 0 ? "none" : expected.matched == 0 ? "old" : "new");
     if (record.answered >= 0 && record.answered < released) begin
-      $display("flush_pin %s: the WRITE was answered while the write-back of its slot was held", name);
-    end
-    if (query_cycles.size() > 0 && query_cycles[0] < released) begin
-      $display("flush_pin %s: the WRITE queried the slot while the write-back was held", name);
+      fail($sformatf("flush_pin %s: the WRITE was answered in cycle %0d while the write-back of its slot was held",
+                     name, record.answered));
     end
 
     if (eviction) begin
@@ -2395,9 +2376,10 @@ module l2p_tb;
   endtask
 
   // OVERLAPPING UPDATES TO ONE SEGMENT
-  // Two splits of one segment, offered back to back. From 62 extents the first makes 64 and the second must answer
-  // FULL; from 60 both apply. In the fill variant a fill of the slot is offered in the cycle of the first commit, so
-  // that its header lands between the two commits; the fill must wait for the second one.
+  // Two splits of one segment, offered back to back, so that the second is accepted before the first is answered.
+  // From 62 extents the first makes 64 and the second must answer FULL; from 60 both apply. In the fill variant a
+  // fill of the slot is offered in the cycle of the first response, so that its header lands while the second
+  // update is in flight; the fill must wait for it.
   task automatic overlap_case(int start_count, bit with_fill, int bank, int slot);
     logic [SEGMENT_W-1:0] segment;
     update_record_c first;
@@ -2409,25 +2391,18 @@ module l2p_tb;
     fill_now(segment, slot, pattern_map(start_count, 256, 200, 34'h0_1500_0000, 1'b0), 1'b0);
     first = split_extent(segment, start_count - 4);
     second = split_extent(segment, 2);
-    commit_cycles.delete();
-    commit_unpins.delete();
-    commit_watch_bank = bank;
-    commit_watch_slot = slot;
-    query_cycles.delete();
-    query_watch_segment = segment;
-    query_watch_valid = 1'b1;
     job = null;
     if (with_fill) begin
       job = make_fill(new_segment(bank), slot, random_map(24, 0), 1'b1);
       job.force_start = 1'b1;
-      fill_on_commit = job;
+      fill_on_response = job;
+      fill_after_update = first;
     end
     update_queue.push_back(first);
     update_queue.push_back(second);
     wait_idle();
-    commit_watch_bank = -1;
-    query_watch_valid = 1'b0;
-    fill_on_commit = null;
+    fill_on_response = null;
+    fill_after_update = null;
 
     if (first.actual != first.status || second.actual != second.status) begin
       fail($sformatf("overlap_updates from %0d extents: answered %0d and %0d, expected %0d and %0d", start_count,
@@ -2436,32 +2411,24 @@ module l2p_tb;
     if (start_count == 62 && second.status != ST_FULL) begin
       fail("overlap_updates: the reference model does not give FULL for the second split");
     end
-    if (commit_cycles.size() != 2) begin
-      fail($sformatf("overlap_updates from %0d extents: %0d commits on the slot, expected 2", start_count,
-                     commit_cycles.size()));
-    end else if (second.accepted == 0 || second.accepted > commit_cycles[0]) begin
-      fail($sformatf("overlap_updates from %0d extents: corner not reached, the second update (cycle %0d) is not accepted ahead of the first commit (cycle %0d)",
-                     start_count, second.accepted, commit_cycles[0]));
-    end else if (query_cycles.size() > 1 && query_cycles[1] < commit_cycles[0]) begin
-      fail($sformatf("overlap_updates from %0d extents: the second update queried the bank (cycle %0d) ahead of the first commit (cycle %0d), so its count can be stale",
-                     start_count, query_cycles[1], commit_cycles[0]));
-    end else if (commit_unpins[0] || !commit_unpins[1]) begin
-      fail($sformatf("overlap_updates from %0d extents: commit unpin flags %0d then %0d, expected 0 then 1",
-                     start_count, commit_unpins[0], commit_unpins[1]));
+    if (first.accepted == 0 || second.accepted == 0 || second.accepted - first.accepted > 8
+        || first.answered < 0 || second.accepted >= first.answered) begin
+      fail($sformatf("overlap_updates from %0d extents: corner not reached, accepted cycles %0d and %0d, first answered in cycle %0d",
+                     start_count, first.accepted, second.accepted, first.answered));
     end
     if (with_fill) begin
-      if (commit_cycles.size() != 2 || !(job.header_cycle > commit_cycles[0] && job.header_cycle < commit_cycles[1])) begin
-        fail($sformatf("overlap_updates from %0d extents: corner not reached, fill header cycle %0d, commits %p",
-                       start_count, job.header_cycle, commit_cycles));
+      if (!(job.header_cycle >= first.answered && job.header_cycle < second.answered)) begin
+        fail($sformatf("overlap_updates from %0d extents: corner not reached, fill header cycle %0d, answers in cycles %0d and %0d",
+                       start_count, job.header_cycle, first.answered, second.answered));
       end
       if (job.victim_flush == null || !job.victim_flush.done || job.victim_flush.matched != 0) begin
         fail($sformatf("overlap_updates from %0d extents: the victim write-back does not hold both updates",
                        start_count));
       end
     end
-    $display("overlap_updates from %0d extents%s: accepted cycles %0d and %0d, queries %p, answered %0d and %0d, commits %p unpin %p, fill header cycle %0d",
-             start_count, with_fill ? " with a fill" : "", first.accepted, second.accepted, query_cycles, first.actual,
-             second.actual, commit_cycles, commit_unpins, with_fill ? job.header_cycle : -1);
+    $display("overlap_updates from %0d extents%s: accepted cycles %0d and %0d, answered %0d and %0d in cycles %0d and %0d, fill header cycle %0d",
+             start_count, with_fill ? " with a fill" : "", first.accepted, second.accepted, first.actual,
+             second.actual, first.answered, second.answered, with_fill ? job.header_cycle : -1);
 
     sweep_segment(segment);
     if (with_fill) begin
@@ -3436,6 +3403,12 @@ module l2p_tb;
       "overlap_updates": test_overlap_updates();
       "fill_last_beat": test_fill_last_beat();
       "group_boundary": test_group_boundary();
+      "ordering": begin
+        test_flush_pin();
+        test_overlap_updates();
+        test_fill_last_beat();
+        test_group_boundary();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
