@@ -48,7 +48,7 @@ The design already held each case, so no RTL changed:
 Each run was then seen to fail on the design with its hazard put back, one
 mutant at a time, at both sizes (Verilator with -O0, which builds in two
 minutes instead of 37). The results below are at EPG = 4, each test run alone, and
-EPG = 8 gave the same but where noted. Every mutant also fails
+EPG = 8 gave the same with the first version of the tests but where noted. Every mutant also fails
 ``test=ordering``, the fill lock mutant already in ``overlap_updates``,
 which comes first:
 
