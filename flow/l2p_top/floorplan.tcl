@@ -108,6 +108,92 @@ foreach {name place} $bank_places {
     [expr {$level eq "south" ? "north" : "south"}]]
 }
 
+# PIN TRACKS
+# The mirrored banks' M6 pins stay 8 nm off the top's M6 tracks, and a wire on the nearest track overlaps the
+# bank's obstruction beside the pin, which the router can't repair (r11). Over the span of such pins the
+# layer's tracks are moved onto the pins, and the regular track next to each end of a span is dropped, so no
+# two tracks stand closer than the pitch.
+proc off_track_spans {layer} {
+  set grid [$::block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  lassign [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+  set centers {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      if {[$pin_layer getName] ne [$layer getName]} continue
+      set box [$iterm getBBox]
+      set center [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      if {($center - $origin) % $step} {
+        lappend centers $center
+      }
+    }
+  }
+
+  # Off-track pins less than ten pitches apart share a span
+  set spans {}
+  foreach center [lsort -integer $centers] {
+    set residue [expr {($center - $origin) % $step}]
+    if {[llength $spans] && [lindex $spans end 2] == $residue && $center - [lindex $spans end 1] < 10 * $step} {
+      lset spans end 1 $center
+      lset spans end 3 [expr {[lindex $spans end 3] + 1}]
+    } else {
+      lappend spans [list $center $center $residue 1]
+    }
+  }
+  return [list $horizontal $origin $count $step $spans]
+}
+
+proc move_tracks_onto_pins {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [off_track_spans $layer] horizontal origin count step spans
+  if {![llength $spans]} return
+  set grid [$::block findTrackGrid $layer]
+  set cross {}
+  for {set index 0} {$index < [expr {$horizontal ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]} {incr index} {
+    lappend cross [expr {$horizontal ? [$grid getGridPatternX $index] : [$grid getGridPatternY $index]}]
+  }
+  set last [expr {$origin + ($count - 1) * $step}]
+  set patterns {}
+  set next $origin
+  foreach span $spans {
+    lassign $span low high residue pins
+    set first [expr {$origin + (($low - $origin) / $step) * $step + $residue}]
+    set shifted [expr {($high - $first) / $step + 1}]
+    set below [expr {$first - $step >= $next ? ($first - $step - $next) / $step + 1 : 0}]
+    if {$below > 0} {
+      lappend patterns [list $next $below]
+    }
+    lappend patterns [list $first $shifted]
+    set next [expr {$origin + (($first + ($shifted - 1) * $step - $origin) / $step + 2) * $step}]
+    puts [format "%s tracks moved by %d nm over %.3f to %.3f um for %d pins" $layer_name [expr {$residue - $step}] \
+      [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}] $pins]
+  }
+  if {$next <= $last} {
+    lappend patterns [list $next [expr {($last - $next) / $step + 1}]]
+  }
+
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $::block $layer]
+  foreach pattern $cross {
+    if {$horizontal} {
+      $grid addGridPatternX {*}$pattern
+    } else {
+      $grid addGridPatternY {*}$pattern
+    }
+  }
+  foreach pattern $patterns {
+    if {$horizontal} {
+      $grid addGridPatternY {*}$pattern $step
+    } else {
+      $grid addGridPatternX {*}$pattern $step
+    }
+  }
+}
+move_tracks_onto_pins M6
+
 proc bank_edge {side level edge} {
   foreach {name place} $::bank_places {
     if {[lrange $place 0 1] eq [list $side $level]} {
