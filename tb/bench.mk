@@ -10,7 +10,10 @@ BENCH_RUNS := test=workload test=update_interval test=random,seed=1 test=random,
               test=fill_edges test=conflicts test=resets,verilator+rand+reset+2,verilator+seed+11 \
               test=ring test=ring_resets test=ordering
 
-VERILATOR_BENCH := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+# The bench's processes compile into one large function that gcc takes over half an hour to optimize, so the
+# bench is built without optimization. Each run still takes seconds.
+VERILATOR_BENCH := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+                   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # Runs every entry with the bench in $(1) and keeps one log each. Verilator's own report lines
 # (starting with "- ") follow $finish, so the verdict is read from the last line before them.
