@@ -7,20 +7,22 @@ FF. DRC counts markers of rules that stock blocks do not break. Sign-off rows
 give the sign-off command's figures. A dash means the run did not reach the
 stage that gives the figure.
 
-===  =======  ==========  =========  =======  ======  ====  ========  ===  ==============================
-run  commit   level       stage      WNS ns   TNS ns  hold  overflow  DRC  cells
-===  =======  ==========  =========  =======  ======  ====  ========  ===  ==============================
-r01  5a1a5eb  all         synthesis  --       --      --    --        --   see r01 (EPG 8 and 4)
-r02  ababe0e  l2p_bank    placement  +0.0001  0       --    --        --   19,897 placed
-r03  385864a  l2p_update  placement  -0.651   -892    --    --        --   first placement
-r03  ababe0e  l2p_update  placement  +0.0012  0       --    --        --   28,453 placed
-r04  f0f6cf5  l2p_top     placement  -0.227   -1.444  --    --        --   older update views
-r04  f4e3d5a  l2p_top     placement  +0.0007  0       --    --        --   20,310 placed in the spine
-r05  1be7efd  all         mutants    --       --      --    --        --   see r05
-r06  4c299ef  l2p_bank    tree       +0.0101  0       +8.2  --        --   547 hold buffers, scan by leaf
-r06  4c299ef  l2p_update  tree       +0.0019  0       +8.9  --        --   872 hold buffers
-r07  4c299ef  l2p_update  signoff    -0.053   -6.53   +2.2  0         0    35,144 cells, 60.7%, FAIL
-r08  2aa2a23  l2p_bank    signoff    -0.0081  -0.047  +3.4  0         0    24,274 cells, 46.5%, FAIL
-r09  9635399  l2p_top     groute     -0.105   -7.52   -9.3  0         --   detailed route stopped
-r10  63e9a3b  l2p_update  signoff    -0.0155  -0.077  +0.6  0         0    31,709 cells, 50.2%, FAIL
-===  =======  ==========  =========  =======  ======  ====  ========  ===  ==============================
+===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================
+run  commit   level       stage      WNS ns   TNS ns  hold   overflow  DRC  cells
+===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================
+r01  5a1a5eb  all         synthesis  --       --      --     --        --   see r01 (EPG 8 and 4)
+r02  ababe0e  l2p_bank    placement  +0.0001  0       --     --        --   19,897 placed
+r03  385864a  l2p_update  placement  -0.651   -892    --     --        --   first placement
+r03  ababe0e  l2p_update  placement  +0.0012  0       --     --        --   28,453 placed
+r04  f0f6cf5  l2p_top     placement  -0.227   -1.444  --     --        --   older update views
+r04  f4e3d5a  l2p_top     placement  +0.0007  0       --     --        --   20,310 placed in the spine
+r05  1be7efd  all         mutants    --       --      --     --        --   see r05
+r06  4c299ef  l2p_bank    tree       +0.0101  0       +8.2   --        --   547 hold buffers, scan by leaf
+r06  4c299ef  l2p_update  tree       +0.0019  0       +8.9   --        --   872 hold buffers
+r07  4c299ef  l2p_update  signoff    -0.053   -6.53   +2.2   0         0    35,144 cells, 60.7%, FAIL
+r08  2aa2a23  l2p_bank    signoff    -0.0081  -0.047  +3.4   0         0    24,274 cells, 46.5%, FAIL
+r09  9635399  l2p_top     groute     -0.105   -7.52   -9.3   0         --   detailed route stopped
+r10  63e9a3b  l2p_update  signoff    -0.0155  -0.077  +0.6   0         0    31,709 cells, 50.2%, FAIL
+r11  47eda44  l2p_top     route      -0.052   -1.90   -22.6  0         0    routed, 53 router iterations; sign-off not finished
+r12  93b1b05  all         bench      --       --      --     --        --   see r12 (review cases, test=ordering)
+===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -17,13 +17,17 @@ edge (run r08). The placed top is in doc/images/l2p_top_place.png.
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. The bank and the update
-partition (on the frozen RTL) are routed to GDS and have had a full `signoff run`; the top is
-placed, clock-tree synthesized and globally routed, but its detailed routing
-stops at pin access (DRT-0073 on `u_update/clk`, run r09), so it has no
-routed database, GDS or sign-off run yet. The RTL is frozen at commit 15c00b4
-(doc/plan.rst, section RTL freeze). Figures below come from the runs named,
-on the commits named; the run table is runs/README.rst.
+Not signed off. No level has given SIGNOFF PASS. Every level is now routed to
+GDS on the frozen RTL (commit 15c00b4): the bank (r08) and the update
+partition (r10) were rebuilt from synthesis on this machine and their
+sign-off runs repeat r08 and r10 to the picosecond, with verdict OPEN (every
+miss is in signoff/pending). The top is detailed-routed with no router
+marker after its M6 tracks were moved onto the mirrored banks' pins (r11);
+its sign-off run, the flat timing and its own routed checks had not finished
+when these figures were written, at commit 47eda44 and after. The second
+review's five cases are covered by directed tests and were all already held
+by the design (r12). Figures below come from the runs named; the run table is
+runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,16 +46,17 @@ on the commits named; the run table is runs/README.rst.
 | update hold | >= 0 | +0.6 ps | sign-off, r10 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r10 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | 36 pins over at SS (worst 357.5 ps); clock pins 68.7 ps on 26 | sign-off, r10 |
-| top setup / hold after global route | >= 0 | -105.0 ps / -9.3 ps (flow's estimate) | r09, 9635399 |
-| top global route overflow (R9) | none | 0 on M2 to M7 | r09 |
+| top setup / hold, routed | >= 0 | -52.3 ps (TNS -1.90 ns) / -22.6 ps (flow's extraction, not sign-off) | r11, 47eda44 |
+| top detailed route | no marker | 0 after 53 iterations | r11 |
+| top global route overflow (R9) | none | 0 on M2 to M7 (M3 32.0% at most) | r11 |
 | bank utilization | 46% | 46.5% (core 179.3 x 123.1 um) | r08 |
 | update utilization | 50% | 50.2% (core 139.97 x 72.63 um) | sign-off, r10 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
 | hold buffers per bank (R10) | reported | 931 | r08 |
 | SLVT share | <= 28% | bank 13.2% and update 6.9% routed (after the ECO stage's Vt swaps), top 1.7% placed | check-outline, r08, r10 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline on the placed top |
-| die | near 2:1 | 538.65 x 266.49 um (2.02) | r09 |
-| static IR drop | 2% partitions, 1% top | bank 0.80% (5.6 mV), update 0.15% (1.1 mV); top not run | sign-off, r08, r10 |
+| die | near 2:1 | 538.65 x 266.49 um (2.02) | r11 |
+| static IR drop | 2% partitions, 1% top | bank 0.80% (5.6 mV), update 0.15% (1.1 mV); top's run not finished | sign-off, r08, r10 |
 | bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros at 3 mW each plus Liberty | sign-off, r08 |
 | bank clock skew, latency | reported | 51.6 ps, 386.8 ps | sign-off, r08 |
 
@@ -70,26 +75,33 @@ Closed:
   (`make flat-timing`), outline and floorplan targets (`make
   check-outline-LEVEL`), each seen to fail on a bad input
 - a full `signoff run` of the bank (r08) and of the update partition on the
-  frozen RTL (r10); on both routed partitions the scan shift and the outline
-  check pass, and the four-state run passes on the frozen RTL's netlists
+  frozen RTL (r10), repeated on this machine with the same figures; on both
+  routed partitions the scan shift and the outline check pass, and the
+  four-state run passes on the frozen RTL's netlists
+- the top routed to GDS with no router marker (r11)
+- directed tests for the second review's cases (`test=ordering`), each seen
+  to fail on a mutant (r12)
 
 Open:
-- the top's detailed routing (DRT-0073 on `u_update/clk`, cause not found;
-  r09), and with it the top's GDS, its sign-off run in both modes and the
-  flat timing across the levels
+- the top's sign-off run in both modes, the flat timing across the levels,
+  and the scan shift and outline check on the routed top: started on the
+  routed top of r11, not finished when this was written; every top check
+  stands in signoff/pending as unjudged
+- top: setup -52.3 ps and hold -22.6 ps in the flow's extraction after the
+  ECO stage (r11); the fix needs a register slice on the engine interface to
+  the banks, an RTL change for the next pass
 - update partition: setup -15.5 ps on 14 endpoints, 36 slew and 26 clock-slew
-  misses (r10), in signoff/pending
+  misses (r10, repeated in r11), in signoff/pending
 - bank: setup -8.1 ps on port paths into `u_slots.held_fences`, and 50 pins
   over the slew limit on long nets that the ECO stage (cell swaps only) cannot
   buffer; both are in signoff/pending
 - an ECO stage that adds buffers: its reroute left over 600,000 violations in
   the detailed router's first pass, so the stage swaps Vt only (r08)
-- the own checks have not run on routed netlists of every level (the top has
-  none); `make signoff` has not been run end to end
+- `make signoff` has not been run end to end in one go; every stage it runs
+  was run this pass, level by level
 - five surviving mutants that no port shows (r05); the update partition's
-  cells (24,000 against 21,000); the mirrored banks' M6 pins 8 nm off the
-  top's tracks (r04); the locked limits' planned cell counts, twice the
-  statement of work's; CE-1's offer cycle printed, not checked
+  cells (24,000 against 21,000); the locked limits' planned cell counts, twice
+  the statement of work's; CE-1's offer cycle printed, not checked
 - 17 flops of the top with an asynchronous reset are outside the scan chains,
   since no ASAP7 scan flop has one
 
@@ -103,7 +115,7 @@ and rumur for the models. The ASAP7 platform is read where it lies
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: `signoff run --only lock,design,bench,mutants,coverage` at every level, the bank through global placement with its constraint, macro and supply checks, the floorplan check and its deliberate failure, and `signoff run --early` at every level |
-| `make bench`, `make bench-epg4` | the bench outside signoff at EPG 8 and at EPG 4 |
+| `make bench`, `make bench-epg4` | the bench outside signoff at EPG 8 and at EPG 4, built without optimization (about 3 minutes) |
 | `make model` | the two Murphi models (outside CI, about a minute) |
 | `make place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level's flow into build/LEVEL, up to the GDS |
 | `make views-LEVEL`, `make handoff-LEVEL` | a partition's abstract and timing views (one session a corner); GDS, LEF, Liberty, netlist, SPEF and SDC in build/LEVEL/handoff |
