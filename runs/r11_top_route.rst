@@ -85,5 +85,45 @@ report after the ECO stage. The worst endpoint after global-route repair
 was the read-bus grant of bank 0 (``u_bank0/rd_grant``); the routed paths
 were not read in this pass.
 
-The sign-off run of the routed top had not finished when this record was
-written.
+Own checks on the routed top
+----------------------------
+
+``make scan-shift-l2p_top`` passed on the routed netlist (24 chains, the ring
+chain of 141 flops among them). ``make check-outline-l2p_top`` passed on the
+final database: every partition pin on its spine-facing edge, SLVT 8.7% of
+25,792 cells. ``make flat-timing`` was started and had not finished when this
+landed.
+
+Sign-off
+--------
+
+``signoff run signoff/l2p_top.toml --record``: FAIL. The checks that failed
+outright are those whose pending rows said "no routed database": they now
+pass (gate simulation, size, equivalence, placement, power, corners,
+parasitics, sdc, constrained, exceptions, record), and the rows are removed.
+Figures: setup -52.3 ps at SS (119 of 11,023 endpoints, TNS -1.93 ns), hold
++5.8 ps, power 108.5 mW (the partitions' own runs give 4 x 24.6 mW and
+4.1 mW of it), die 538.65 x 266.49 um.
+
+============  ================================================================
+check         result
+============  ================================================================
+slack         ``u_update/eng_valid`` to ``u_bank3/wbus_data[38]``, the engine
+              handshake and the write-bus select across the levels
+macros, grid  the partitions' VDD and VSS pins do not reach the top's grid;
+              the M7 straps do not join their M6 supply pins
+ir            not computed, since neither supply is in one piece
+routing, drc  114 supply shorts and 65 DRC markers on M5 and M7 along the
+              north edge, where the pin wires meet the supply
+lvs           the same shorts and the partitions' supply opens
+electrical    78 pins over the slew limit at SS (worst 440.2 ps)
+clocks        clock-pin slew 72.2 ps at TT on 20 pins
+structure     ``fill_tlast`` is read by no logic and is not listed
+crossings     626 crossings with no ``[[crossing]]`` entry at the top
+levels        both partitions' runs say OPEN
+============  ================================================================
+
+The supply faults are the first work of the next pass: the top's grid must
+join the partitions' M6 supply pins from M7, and the north-edge supply must
+leave the pin wires clear. Until the grid is whole, the IR case of r12 is
+not shown by a figure.

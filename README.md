@@ -17,17 +17,20 @@ edge (run r08). The placed top is in doc/images/l2p_top_place.png.
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. Every level is now routed to
-GDS on the frozen RTL (commit 15c00b4): the bank (r08) and the update
-partition (r10) were rebuilt from synthesis on this machine and their
-sign-off runs repeat r08 and r10 to the picosecond, with verdict OPEN (every
-miss is in signoff/pending). The top is detailed-routed with no router
-marker after its M6 tracks were moved onto the mirrored banks' pins (r11);
-its sign-off run, the flat timing and its own routed checks had not finished
-when these figures were written, at commit 47eda44 and after. The second
-review's five cases are covered by directed tests and were all already held
-by the design (r12). Figures below come from the runs named; the run table is
-runs/README.rst.
+Not signed off. No level has given SIGNOFF PASS. Every level is routed to GDS
+on the frozen RTL (commit 15c00b4) and has had a full `signoff run` in both
+modes. The bank (r08) and the update partition (r10) were rebuilt from
+synthesis on this machine and repeat their figures to the picosecond, with
+verdict OPEN (every miss is in signoff/pending). The top routed with no router
+marker once its M6 tracks were moved onto the mirrored banks' pins; its run
+says FAIL only on stale pending rows, which are removed, and its real misses
+are the supply connection to the partitions, supply shorts at the north edge,
+setup -52.3 ps and slew (r11, commit 47eda44). The flat timing across the
+levels had not finished. The second review's five cases are covered by
+directed tests and were all already held by the design (r12). Figures below
+come from the runs named; the run table is runs/README.rst.
+
+The routed top is in doc/images/l2p_top_route.png (r11).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -46,17 +49,20 @@ runs/README.rst.
 | update hold | >= 0 | +0.6 ps | sign-off, r10 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r10 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | 36 pins over at SS (worst 357.5 ps); clock pins 68.7 ps on 26 | sign-off, r10 |
-| top setup / hold, routed | >= 0 | -52.3 ps (TNS -1.90 ns) / -22.6 ps (flow's extraction, not sign-off) | r11, 47eda44 |
+| top setup, SS / hold | >= 0 | -52.3 ps (119 endpoints, TNS -1.93 ns) / +5.8 ps | sign-off, r11, 47eda44 |
+| top supply, routing, DRC, LVS | clean | partitions' supply pins not joined; 114 supply shorts, 65 DRC markers at the north edge | sign-off, r11 |
+| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 78 pins over at SS (worst 440.2 ps); clock pins 72.2 ps on 20 | sign-off, r11 |
+| top power (workload) | reported | 108.5 mW with the partitions' own runs | sign-off, r11 |
 | top detailed route | no marker | 0 after 53 iterations | r11 |
 | top global route overflow (R9) | none | 0 on M2 to M7 (M3 32.0% at most) | r11 |
 | bank utilization | 46% | 46.5% (core 179.3 x 123.1 um) | r08 |
 | update utilization | 50% | 50.2% (core 139.97 x 72.63 um) | sign-off, r10 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
 | hold buffers per bank (R10) | reported | 931 | r08 |
-| SLVT share | <= 28% | bank 13.2% and update 6.9% routed (after the ECO stage's Vt swaps), top 1.7% placed | check-outline, r08, r10 |
+| SLVT share | <= 28% | bank 13.2%, update 6.9%, top 8.7%, routed (after the ECO stage's Vt swaps) | check-outline, r08, r10, r11 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline on the placed top |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r11 |
-| static IR drop | 2% partitions, 1% top | bank 0.80% (5.6 mV), update 0.15% (1.1 mV); top's run not finished | sign-off, r08, r10 |
+| static IR drop | 2% partitions, 1% top | bank 0.80% (5.6 mV), update 0.15% (1.1 mV); top not computed, its supplies are not in one piece | sign-off, r08, r10, r11 |
 | bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros at 3 mW each plus Liberty | sign-off, r08 |
 | bank clock skew, latency | reported | 51.6 ps, 386.8 ps | sign-off, r08 |
 
@@ -83,13 +89,16 @@ Closed:
   to fail on a mutant (r12)
 
 Open:
-- the top's sign-off run in both modes, the flat timing across the levels,
-  and the scan shift and outline check on the routed top: started on the
-  routed top of r11, not finished when this was written; every top check
-  stands in signoff/pending as unjudged
-- top: setup -52.3 ps and hold -22.6 ps in the flow's extraction after the
-  ECO stage (r11); the fix needs a register slice on the engine interface to
-  the banks, an RTL change for the next pass
+- top supply: the M7 straps do not join the partitions' M6 supply pins, so
+  VDD and VSS are not in one piece and the IR drop is not computed; 114
+  supply shorts and 65 DRC markers on M5 and M7 where the north-edge pin
+  wires meet the supply (r11)
+- top: setup -52.3 ps on the engine handshake and write-bus select from
+  `u_update` into the banks, which needs a register slice there (an RTL
+  change for the next pass); 78 slew and 20 clock-slew misses; the top's
+  626 crossings have no `[[crossing]]` entries; `fill_tlast` is unread and
+  unlisted (r11)
+- the flat timing across the levels: started, not finished in this pass
 - update partition: setup -15.5 ps on 14 endpoints, 36 slew and 26 clock-slew
   misses (r10, repeated in r11), in signoff/pending
 - bank: setup -8.1 ps on port paths into `u_slots.held_fences`, and 50 pins
