@@ -91,8 +91,12 @@ Own checks on the routed top
 ``make scan-shift-l2p_top`` passed on the routed netlist (24 chains, the ring
 chain of 141 flops among them). ``make check-outline-l2p_top`` passed on the
 final database: every partition pin on its spine-facing edge, SLVT 8.7% of
-25,792 cells. ``make flat-timing`` was started and had not finished when this
-landed.
+25,792 cells. ``make flat-timing`` first failed on missing inputs, because the sign-off
+command names its parasitics by process corner (SS.spef, FF.spef); the script
+now reads those names. In func mode it then read all six netlists and
+parasitics and gave setup -138.2 ps at SS (TNS -43.0 ns on 1,249 endpoints)
+and hold -3.8 ps at SS and -6.6 ps at FF (3 endpoints), worse than any level
+alone. The shift-mode runs had not finished when this landed.
 
 Sign-off
 --------

@@ -33,7 +33,12 @@ set spefs {}
 set missing {}
 foreach level [concat l2p_top [dict keys $partitions]] {
   dict set netlists $level $out_root/$level/layout/final.v
-  dict set spefs $level $out_root/$level/parasitics/$corner.spef
+  # The sign-off command names its parasitics by process corner, the lumped fixture by the corner's own name
+  set spef $out_root/$level/parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
+  if {![file isfile $spef]} {
+    set spef $out_root/$level/parasitics/$corner.spef
+  }
+  dict set spefs $level $spef
   foreach file [list [dict get $netlists $level] [dict get $spefs $level]] {
     if {![file isfile $file] || [file size $file] == 0} {
       lappend missing $file

@@ -25,8 +25,8 @@ verdict OPEN (every miss is in signoff/pending). The top routed with no router
 marker once its M6 tracks were moved onto the mirrored banks' pins; its run
 says FAIL only on stale pending rows, which are removed, and its real misses
 are the supply connection to the partitions, supply shorts at the north edge,
-setup -52.3 ps and slew (r11, commit 47eda44). The flat timing across the
-levels had not finished. The second review's five cases are covered by
+setup -52.3 ps and slew (r11, commit 47eda44). Flat timing across the levels
+reads -138.2 ps at SS in func mode. The second review's five cases are covered by
 directed tests and were all already held by the design (r12). Figures below
 come from the runs named; the run table is runs/README.rst.
 
@@ -98,7 +98,8 @@ Open:
   change for the next pass); 78 slew and 20 clock-slew misses; the top's
   626 crossings have no `[[crossing]]` entries; `fill_tlast` is unread and
   unlisted (r11)
-- the flat timing across the levels: started, not finished in this pass
+- flat timing across the levels, func mode: setup -138.2 ps at SS, hold -6.6 ps
+  at FF (r11); shift mode not finished in this pass
 - update partition: setup -15.5 ps on 14 endpoints, 36 slew and 26 clock-slew
   misses (r10, repeated in r11), in signoff/pending
 - bank: setup -8.1 ps on port paths into `u_slots.held_fences`, and 50 pins
