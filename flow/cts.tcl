@@ -107,6 +107,70 @@ if {[llength $sram_clock_pins]} {
   puts [format "SRAM clock branch: %d buffers, %.1f ps ahead of the registers' mean at SS, %.1f ps at FF" \
     $sram_branch_length [dict get $lead slow] [dict get $lead fast]]
 }
+
+# PARTITION CLOCK PINS
+# The tree builder hangs the partitions on one macro tree and left the banks' clock pins up to 58 ps apart at SS
+# (r15 tree stage: u_bank3 at 375 ps, u_bank0 at 433 ps), which every path from one bank through the top's read
+# grant into another pays; leaves that drove two banks' pins over long wires gave them up to 228 ps of slew (r13).
+# Copies of one partition share one internal tree, so their pins should be clocked together. Each copy's pin gets
+# a driver of its own beside it, and delay buffers go in front of the earliest copy's driver until every copy lies
+# within partition_clock_tolerance of the latest.
+proc partition_pin_arrival {pin_name} {
+  estimate_parasitics -placement
+  ::clock_arrival::measure clk
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
+}
+
+# A buffer of the given master goes in front of iterm, at the iterm's place; returns the buffer's input pin.
+proc insert_clock_buffer {iterm master name} {
+  set block [ord::get_db_block]
+  set input [$iterm getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $iterm disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in [partitions] ? [[$inst getMaster] getName] : [continue]}
+}]] {
+  set copies [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]}
+  }]]
+  if {[llength $copies] < 2} continue
+  set heads [dict create]
+  foreach copy $copies {
+    set pin [[$block findInst $copy] findITerm $partition_clock_pin]
+    dict set heads $copy [insert_clock_buffer $pin $partition_clock_driver ${copy}_clk_driver]
+  }
+  set added 0
+  while 1 {
+    set arrivals [dict create]
+    foreach copy $copies {
+      dict set arrivals $copy [partition_pin_arrival $copy/$partition_clock_pin]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+    puts [format "Partition clock pins of %s at SS: %s" $master [join [lmap {copy time} $arrivals {
+      format "%s %.1f ps" $copy $time
+    }] ", "]]
+    if {$latest - [dict get $arrivals $earliest] <= $partition_clock_tolerance || $added >= $partition_clock_buffers} {
+      break
+    }
+    dict set heads $earliest [insert_clock_buffer [dict get $heads $earliest] $partition_clock_delay \
+      ${earliest}_clk_delay_[incr added]]
+  }
+  puts "Partition clock pins of $master: a driver each and $added delay buffers"
+}
+
 connect_supplies
 detailed_placement
 

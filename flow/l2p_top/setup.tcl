@@ -73,6 +73,13 @@ set sram_branch_driver BUFx8_ASAP7_75t_R
 set sram_branch_trunk BUFx12_ASAP7_75t_R
 set sram_branch_delay BUFx4_ASAP7_75t_R
 set sram_fast_lead 60
+# Copies of a partition get a clock driver each and have their clock pins brought within this many ps of each
+# other at SS (flow/cts.tcl), by at most partition_clock_buffers delay buffers a level.
+set partition_clock_pin clk
+set partition_clock_driver BUFx12_ASAP7_75t_R
+set partition_clock_delay BUFx2_ASAP7_75t_R
+set partition_clock_tolerance 15
+set partition_clock_buffers 12
 set hold_margin 10
 set setup_margin 30
 # The top's registers sit about 800 ps down a tree that waits for the partitions' own trees, so
