@@ -57,9 +57,10 @@ set free_enable_modes {shift}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # Leaves of 20 sinks over up to 100 um of wire broke the 60 ps clock-pin slew at TT (26 pins at 68.7 ps, r10), so
-# clusters are smaller and tighter here than in the bank.
-set clock_cluster_size 16
-set clock_cluster_diameter 40
+# clusters are smaller and tighter here than in the bank. With 16 sinks within 40 um, 7 pins still read 67.3 ps
+# (r16), so the leaves now take 12 sinks within 30 um.
+set clock_cluster_size 12
+set clock_cluster_diameter 30
 set sram_clock_pin clk
 set sram_branch_driver BUFx8_ASAP7_75t_R
 set sram_branch_trunk BUFx12_ASAP7_75t_R
