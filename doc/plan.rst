@@ -543,6 +543,16 @@ and the top gets the rest of the 1,076 ps left after uncertainty.
      - 130 ps in the launching partition, 80 ps in the bank
      - output delay 820 ps (keeps 256 ps), bank input delay 880 ps (keeps
        196 ps), top keeps 624 ps
+   * - read grant, from one bank's return register (``rd_valid``,
+       ``rd_id``) through the top's rotating priority into every bank's
+       ``rd_grant``, which reaches the bank's return register, its clock
+       gates and its head issue
+     - the rotating priority, up to 140 um of wire from bank to bank
+     - launching bank 376 ps (the return register near the port edge, as for
+       ``rd_data``), capturing bank 626 ps
+     - output delay 700 ps, bank input delay 450 ps; the top keeps 74 ps and
+       meets the path only as far as the banks beat their budgets (r15's top
+       missed it by 85.6 ps when the launching bank kept 576 ps)
 
 Update
 ------

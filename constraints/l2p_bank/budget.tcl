@@ -28,13 +28,18 @@ set_input_delay {*}$outside -min 0 $write_bus
 # RESPONSES TO THE SPINE
 # Every bank output leaves a register. The wire (90 ps), the four-bank response select (150 ps), the setup of
 # the spine's register (30 ps) and 230 ps for the top's own logic leave the bank 576 ps.
-set responses [get_ports {lk_rsp_* md_rsp_* eng_ready wack_* rd_valid rd_id* rd_group* eng_starve}]
+set responses [get_ports {lk_rsp_* md_rsp_* eng_ready wack_* rd_group* eng_starve}]
 set_output_delay {*}$outside -max 500 $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # GROUP READ BUS
 # Read data crosses the spine to the update partition and the flush engine, as far as the write bus runs, so
 # the bank's return register sits near its port edge and keeps 376 ps.
-set read_bus [get_ports rd_data*]
+# rd_valid and rd_id leave the same register and keep the same 376 ps: the top's read grant goes from one bank's
+# rd_valid and rd_id through the rotating priority into every bank's rd_grant, and with 576 ps out of the one
+# bank and 626 ps into the other the two budgets alone came to 1202 ps of the 1076 (r15's top missed by 85.6 ps
+# on u_bank1/rd_valid to u_bank3/rd_grant). 376 and 626 ps leave the top 74 ps of budget on that path, which
+# it meets only as far as the banks beat their budgets.
+set read_bus [get_ports {rd_data* rd_valid rd_id*}]
 set_output_delay {*}$outside -max 700 $read_bus
 set_output_delay {*}$outside -min 0 $read_bus
