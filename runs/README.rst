@@ -32,4 +32,7 @@ r14  5093960  l2p_bank    signoff    +0.0053  0       +0.3   0         0    21,8
 r14  5093960  l2p_update  signoff    -0.0049  -0.007  -2.9   0         0    30,474 cells, 50.4%, FAIL
 r15  2be614e  l2p_top     signoff    -0.0856  -0.156  -2.7   0         --   access register, r14 partitions, no drc, FAIL
 r16  78e8a60  l2p_update  signoff    -0.0057  -0.009  +9.5   0         0    buffer ECO: 195 cells, hold and slew pass, FAIL
+r17  b1dc684  l2p_bank    signoff    +0.0149  0       +10.9  0         0    rebuilt, 21,904 cells, 46.6%, OPEN (clock-pin slew)
+r17  b1dc684  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    rebuilt, 30,703 cells, 50.7%, OPEN (setup)
+r17  b1dc684  l2p_top     tree       -0.1069  -0.346  +7.3   --        --   bank clock drivers; groute repair not done
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================
