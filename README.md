@@ -28,12 +28,15 @@ marker and no global-route overflow, a full `signoff run` at each level in both
 modes, and the own checks, of which flat timing failed and the rest passed.
 With the access register the top (r15, on the r14 partitions, `signoff run`
 without drc) misses setup by 85.6 ps on 4 endpoints (TNS -0.156 ns, was
--12.93 ns on 505), now on the banks' read grant. The ECO stage now adds
-buffers for slew and hold on the routed database (r16): the update partition
-then passes hold and slew and misses setup by 5.7 ps; the bank's run of that
-stage stopped in the router and the bank keeps its r14 layout. Figures below
-come from the runs named (r13 at commit 1b4348a, r14 at 5093960, r15 at
-2be614e, r16 at 78e8a60); the run table is runs/README.rst.
+-12.93 ns on 505), now on the banks' read grant. Both partitions were rebuilt
+from synthesis in r17 (commit b1dc684), with the ECO stage's buffer step for
+slew and hold on the routed database, and each gives SIGNOFF OPEN with one
+pending item: the bank's clock-pin slew (62.8 ps on 3 pins against 60 ps at
+TT) and the update partition's setup (-1.8 ps on one endpoint). The top's
+rebuild on them had not passed global route when r17 landed, so the top's
+figures are still r15's. Figures below come from the runs named (r13 at
+commit 1b4348a, r14 at 5093960, r15 at 2be614e, r17 at b1dc684); the run
+table is runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -44,12 +47,12 @@ come from the runs named (r13 at commit 1b4348a, r14 at 5093960, r15 at
 | lookups per cycle, random banks (R12) | reported | 1.76 | sign-off bench, r14 |
 | coverage, lines and branches | >= 90% | 100/100% at every level, with reasoned exclusions | signoff coverage, r13 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 at bank and update, 30 of 30 at the top; control mutants 18, 19 and 20 of 20 | signoff mutants, r13 |
-| bank setup, SS / hold | >= 0 | +5.3 ps / +0.3 ps at FF | sign-off, r14, 5093960 |
-| bank DRC, LVS, routing, clocks | clean | clean; clock-pin slew 56.5 ps, port skew 32.9 ps | sign-off, r14 |
-| bank slew | <= 320 ps | 12 pins over at SS (worst 371.1 ps) | sign-off, r14 |
-| update setup, SS / hold | >= 0 | -5.7 ps (3 endpoints, TNS -9.0 ps) / +9.5 ps at FF | sign-off, r16, 78e8a60 |
-| update DRC, LVS, routing, grid | clean | clean | sign-off, r16 |
-| update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 67.3 ps on 7 | sign-off, r16 |
+| bank setup, SS / hold | >= 0 | +14.9 ps / +10.9 ps at FF | sign-off, r17, b1dc684 |
+| bank DRC, LVS, routing, clocks | clean | DRC 0, LVS and routing clean; clock-pin slew 62.8 ps on 3 of 6,038 pins (limit 60), port skew 37.6 ps | sign-off, r17 |
+| bank slew | <= 320 ps | passes | sign-off, r17 |
+| update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r17, b1dc684 |
+| update DRC, LVS, routing, grid | clean | clean | sign-off, r17 |
+| update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps | sign-off, r17 |
 | top setup, SS / hold | >= 0 | -85.6 ps (4 endpoints, TNS -0.156 ns) / -2.7 ps at FF (1 port path) | sign-off, r15, 2be614e |
 | top supply, routing, DRC, LVS | clean | supply, routing and LVS clean (r15); DRC 0 in r13 (deck on 292 of 1,458 windows, as the command samples), not run on r15 | sign-off, r13, r15 |
 | top slew, clock slew | <= 320 ps, <= 60 ps at TT | 27 pins over at SS (worst 389.0 ps); clock-pin slew passes; port skew 62.1 ps on `lk_valid[3]` (limit 55.6) | sign-off, r15 |
@@ -57,15 +60,15 @@ come from the runs named (r13 at commit 1b4348a, r14 at 5093960, r15 at
 | top detailed route | no marker | 0 after 29 iterations (52 min) | r13 |
 | top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.6% at most) | r13 |
 | flat timing across the levels | >= 0 | func setup -164.1 ps at SS; hold -6.0 ps at FF in both modes (22 endpoints in two banks); shift setup +86.2 ps | make flat-timing, r13 |
-| bank utilization | 46% | 46.6% (core 179.334 x 123.120 um) | sign-off, r14 |
-| update utilization | 50% | 50.4% (core 139.968 x 72.630 um) | sign-off, r14 |
+| bank utilization | 46% | 46.6% (core 179.334 x 123.120 um) | sign-off, r17 |
+| update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r17 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
-| hold buffers per bank (R10) | reported | 951 | r14 |
+| hold buffers per bank (R10) | reported | 969 (544 at the tree, 407 at global route, 18 in the ECO stage) | r17 |
 | SLVT share | <= 28% | bank 13.2%, update 7.2%, top 9.5% of placed cells, routed | check-outline, r13 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.84%, update 0.18% (r14); top 0.46% (3.22 mV, VDD, at `u_bank3`), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r13) | sign-off |
-| bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros | sign-off, r14 |
+| static IR drop | 2% partitions, 1% top | bank 0.88%, update 0.19% (r17); top 0.46% (3.22 mV, VDD, at `u_bank3`), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r13) | sign-off |
+| bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros | sign-off, r17 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
 macro path is an estimate.
@@ -85,8 +88,11 @@ Closed:
   GDS, a full `signoff run` at each, the own checks run
 - the top's supply joined to every partition, its pins clear of the supply,
   its crossings listed (r13)
-- the bank's setup, hold and clock checks (r14)
-- the update partition's hold and slew, by the ECO stage's buffer step (r16)
+- both partitions rebuilt from synthesis with the ECO stage's buffer step
+  (r17): the bank passes setup, hold, slew, DRC, LVS and IR; the update
+  partition passes hold, slew, clock-pin slew (leaves of 12 sinks within
+  30 um), DRC, LVS and IR; both give SIGNOFF OPEN, and the stage's retry
+  after DRT-1231 routed the update partition clean
 - the top's write-bus select: the update partition's engine access passes a
   register of the top's own (a82b388), and the engine handshake left the
   failing paths (r15)
@@ -97,19 +103,23 @@ Open:
 - top: setup -85.6 ps on the read grant from one bank's return register
   through the top into another bank, which pays up to 58 ps of skew between
   the banks' clock pins; hold -2.7 ps at FF on one port path; 27 slew pins
-  and port skew 62.1 ps (r15). Not yet rebuilt with the ECO stage's buffer
-  step, and not on the r16 partitions; DRC not run on r15
-- bank clock drivers at the top (commit 2201a77): on r15's placement they
-  brought the banks' clock pins within 9.5 ps and the tree stage from
-  -141.9 to -101.1 ps; reverted (5d41408) because flow/cts.tcl is an input of
-  every level's tree stage, to return with the next full rebuild
-- bank: the ECO stage's buffer step stopped in the router on DRT-1231 (r16);
-  the retry's instance lookup is fixed and checked on the bank's database,
-  not yet through the router; the bank keeps r14's layout with 12 slew pins
-- flat timing: not run on r15 and r16; r13 read setup -164.1 ps at SS and
-  hold -6.0 ps at FF inside two banks
-- update partition: setup -5.7 ps on the read bus's load enable, clock-pin
-  slew on 7 pins (r16)
+  and port skew 62.1 ps (r15). The rebuild on the r17 partitions, with a
+  clock driver at each bank's pin (daba8b7; the pins within 9.4 ps at SS),
+  read -106.9 ps on this path at the tree stage and did not finish global
+  route's setup repair in this pass; DRC not run on r15
+- the read grant's budget: from one bank's return register through the
+  top's rotating priority into another bank's `rd_grant` the path crosses
+  three levels in one cycle; the bank keeps 376 ps out and 626 ps in, which
+  leaves the top 74 ps, and r17's tree stage read 648 ps from a bank's clock
+  pin to its `rd_valid`, 430 ps across the top and a 76 ps setup arc
+  (runs/r17_partition_rebuild.rst); not closed by budgets alone
+- bank: clock-pin slew 62.8 ps at TT on 3 pins, leaves of 20 sinks within
+  60 um (r17)
+- update partition: setup -1.8 ps at SS on the read bus's load enable, whose
+  256 registers the tree clocks 63 ps ahead of the port budget's reference
+  (r17)
+- flat timing: not run since r13, which read setup -164.1 ps at SS and hold
+  -6.0 ps at FF inside two banks
 - the top's IR figure has ideal supplies at every M7 pin; the package's bumps
   are not modelled
 - the raw `rst_n`'s path through the ports' ready outputs is listed as a
@@ -120,7 +130,7 @@ Open:
   the statement of work's; CE-1's offer cycle printed, not checked
 - 17 flops of the top with an asynchronous reset are outside the scan chains,
   since no ASAP7 scan flop has one
-- the top's pictures in doc/images are r13's
+- the top's pictures in doc/images are r13's, the partitions' r13's
 
 ## Use
 
