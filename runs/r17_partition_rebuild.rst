@@ -77,7 +77,8 @@ settings, with another placement. The update partition's open item is setup -1.8
 of the tree and are clocked 63 ps ahead of the reference register that the port budget counts from
 (308 ps against 371 ps at SS).
 
-Own checks on the partitions: ``make scan-shift-LEVEL`` passed (bank 4 chains of 1,509 flops, update 4
+Own checks: ``make four-state`` passed on the three levels' r17 netlists (0 unknown control outputs after
+reset). On the partitions, ``make scan-shift-LEVEL`` passed (bank 4 chains of 1,509 flops, update 4
 of 1,670) and ``make check-outline-LEVEL`` passed (utilization and SLVT share as above).
 
 The top
