@@ -34,5 +34,6 @@ r15  2be614e  l2p_top     signoff    -0.0856  -0.156  -2.7   0         --   acce
 r16  78e8a60  l2p_update  signoff    -0.0057  -0.009  +9.5   0         0    buffer ECO: 195 cells, hold and slew pass, FAIL
 r17  b1dc684  l2p_bank    signoff    +0.0149  0       +10.9  0         0    rebuilt, 21,904 cells, 46.6%, OPEN (clock-pin slew)
 r17  b1dc684  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    rebuilt, 30,703 cells, 50.7%, OPEN (setup)
-r17  b1dc684  l2p_top     tree       -0.1069  -0.346  +7.3   --        --   bank clock drivers; groute repair not done
+r17  b1dc684  l2p_top     tree       -0.1069  -0.346  +7.3   --        --   bank clock drivers, pins within 9.4 ps
+r17  b1dc684  l2p_top     groute     -0.0837  -0.863  +0.5   0         --   GC port clock gates and read grant
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -99,8 +99,20 @@ at the tree stage:
 * ``rd_grant``'s setup arc into the bank is 75.6 ps, the clock gate of the return register's back entry,
   which the bank clocks 190 ps ahead of its mean.
 
-Global routing had no overflow (usage M2 21.0%, M3 30.9%, M4 26.8%, M5 17.3%, M6 17.0%, M7 4.8%) and
-read -97.8 ps (TNS -7.0 ns, 262 endpoints) before repair, the worst now the clock gate of the
-GC port's queue entry 7, from ``gc_rsp_ready``. The stage's setup repair on the global routes
-re-routes each changed net incrementally, and had not finished its first report line after 45 minutes;
-the top did not reach detailed routing in time to land in this pass, and its figures stay r15's.
+Global routing had no overflow (R9: usage M2 21.0%, M3 30.9%, M4 26.8%, M5 17.3%, M6 17.0%, M7 4.8%)
+and read -97.8 ps (TNS -7.0 ns, 262 endpoints) before repair. The stage's setup repair re-routes each
+changed net incrementally on the whole die's grid; the stage took 73 minutes, most of them in the
+repair's 627 iterations (19 buffers removed, 161 cells resized, 32 buffers inserted). After it the stage read setup -83.7 ps (TNS
+-0.863 ns, 16 endpoints) and hold +0.5 ps, with 4,307 hold buffers from the tree stage and 75 more. The
+worst paths after repair:
+
+* -83.7 ps, ``gc_rsp_ready`` into the clock gate of the GC port's queue entry 7 (and entries 6, 3, 4,
+  0 and 8 up to -37.9 ps): the input budget of 550 ps counts from the registers' mean clock arrival
+  (913.9 ps at SS), and the queue's clock gates are clocked at 642.3 ps, near the tree's root;
+* -59.3 to -50.9 ps, ``u_bank2`` into ``u_bank0``, ``u_bank1``, ``u_bank3`` and itself: the read grant,
+  as above.
+
+r15 did not miss the port path at sign-off. Whether the bank clock drivers moved the top's registers
+later than r15's was not measured: r15's build was lost with the machine.
+
+The top's detailed route started at 05:14 from this database, and was running when this pass landed.
