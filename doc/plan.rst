@@ -685,6 +685,18 @@ Changes after freeze:
   from 30 to 31 cycles (limit 48). The new ``access_held`` assertion was seen
   to fail on a bad input: with ``upd_eng_ready`` tied high, five of the ten
   bench runs stop on it.
+* The commit after 079df75, top only: a response queue entry's clock gate
+  opens on every push to the entry at the write pointer, also when the push
+  bypasses the store into the head register, so that the port's ready input
+  (``host_rsp_ready``, ``gc_rsp_ready``) leaves the gate's enable. Reason:
+  r17's global route of l2p_top, where ``gc_rsp_ready`` missed the setup of
+  six of the GC port queue's entry gates by up to 83.7 ps, the gates being
+  clocked 272 ps ahead of the registers' mean that the port budget counts
+  from. The extra write lands in a free entry, since a bypassing push finds
+  the store empty and the store is never written when full (``queue_room``).
+  The top's bench, coverage and mutant checks pass on it
+  (``signoff run --only design,bench,mutants,coverage``); it has not yet been
+  through layout.
 
 B0 changes
 ----------

@@ -61,13 +61,18 @@ module l2p_top_response_queue
   end
 
   // STORE ENTRIES
+  // An entry's clock gate opens on every push to the entry at the write pointer, also when the push goes
+  // straight to the head, so that the port's ready input stays out of the gate's enable (r17: the GC port's
+  // gc_rsp_ready missed the entry gates' setup by 83.7 ps, since the gates are clocked near the tree's root).
+  // The extra write lands in a free entry: a push that bypasses the store finds it empty, and the store is
+  // never written when full (queue_room), so the pointers and the count alone say which entries hold data.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic               entry_clk;
     logic [ENTRY_W-1:0] entry_data;
 
     l2p_icg u_entry_gate (
       .clk         (clk),
-      .enable      (store_write && (write_pointer == POINTER_W'(i))),
+      .enable      (push && (write_pointer == POINTER_W'(i))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

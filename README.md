@@ -20,9 +20,11 @@ placed levels in doc/images/*_place.png.
 ## Status
 
 Not signed off. No level has given SIGNOFF PASS. The RTL was frozen at commit
-15c00b4; one change followed, for a reason from a report: the top takes the
-update partition's engine access into a register of its own (a82b388, r13's
-top slack). `make signoff` was run end to end from a clean checkout of commit
+15c00b4; two changes followed, each for a reason from a report, both in the
+top: the top takes the update partition's engine access into a register of
+its own (a82b388, r13's top slack), and the response queues' entry clock
+gates no longer wait on the port's ready input (r17's top global route; not
+yet through layout). `make signoff` was run end to end from a clean checkout of commit
 1b4348a (r13, 3 h 59 min): every level from synthesis to GDS with no router
 marker and no global-route overflow, a full `signoff run` at each level in both
 modes, and the own checks, of which flat timing failed and the rest passed.
