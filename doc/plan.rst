@@ -685,7 +685,7 @@ Changes after freeze:
   from 30 to 31 cycles (limit 48). The new ``access_held`` assertion was seen
   to fail on a bad input: with ``upd_eng_ready`` tied high, five of the ten
   bench runs stop on it.
-* The commit after 079df75, top only: a response queue entry's clock gate
+* 5bdcfd5, top only: a response queue entry's clock gate
   opens on every push to the entry at the write pointer, also when the push
   bypasses the store into the head register, so that the port's ready input
   (``host_rsp_ready``, ``gc_rsp_ready``) leaves the gate's enable. Reason:

@@ -116,3 +116,5 @@ r15 did not miss the port path at sign-off. Whether the bank clock drivers moved
 later than r15's was not measured: r15's build was lost with the machine.
 
 The top's detailed route started at 05:14 from this database, and was running when this pass landed.
+That build is of the RTL before 5bdcfd5, which takes the ports' ready inputs out of the response queues'
+entry clock gates for the first of these paths; the top is to be built again from synthesis on it.
