@@ -112,6 +112,15 @@ worst paths after repair:
 * -59.3 to -50.9 ps, ``u_bank2`` into ``u_bank0``, ``u_bank1``, ``u_bank3`` and itself: the read grant,
   as above.
 
+The read grant's wire is long because both ends sit at the far ends of the banks' port edges: the
+bank's port order runs from ``clk`` and the lookup ports, which the top's placement turns toward the
+die's mid-height, to the read bus and ``rd_grant`` at the other end, so a north bank's ``rd_valid`` (y = 192.2 um)
+and a south bank's ``rd_grant`` (y = 58.2 um) lie 134 um apart vertically and 164 um across the spine,
+against 14 um between the clock pins (r17's tree stage database). Moving only the pins would move the wire into the banks, since the return register and its clock
+gates follow the read bus; the candidates for the next pass are the read bus's place on the port edge
+(against the lookup ports' 196 ps), a return register clocked early for ``rd_valid`` and ``rd_id``, and a
+registered grant, whose cost in read cycles the bench would show.
+
 r15 did not miss the port path at sign-off. Whether the bank clock drivers moved the top's registers
 later than r15's was not measured: r15's build was lost with the machine.
 
