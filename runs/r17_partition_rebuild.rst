@@ -124,6 +124,9 @@ registered grant, whose cost in read cycles the bench would show.
 r15 did not miss the port path at sign-off. Whether the bank clock drivers moved the top's registers
 later than r15's was not measured: r15's build was lost with the machine.
 
-The top's detailed route started at 05:14 from this database, and was running when this pass landed.
-That build is of the RTL before 5bdcfd5, which takes the ports' ready inputs out of the response queues'
-entry clock gates for the first of these paths; the top is to be built again from synthesis on it.
+The top's detailed route started at 05:14 from this database and was killed by the kernel's
+out-of-memory handler 19 minutes in (16.6 GB resident, at 80% of its first pass with 9,132 violations),
+while a CI run's Verilator compilations ran beside it. It was not started again: that build is of the
+RTL before 5bdcfd5, which takes the ports' ready inputs out of the response queues' entry clock gates
+for the first of these paths. The top was started again from synthesis on 5bdcfd5's RTL at 06:14, and
+was running when this pass landed.

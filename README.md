@@ -35,9 +35,10 @@ from synthesis in r17 (commit b1dc684), with the ECO stage's buffer step for
 slew and hold on the routed database, and each gives SIGNOFF OPEN with one
 pending item: the bank's clock-pin slew (62.8 ps on 3 pins against 60 ps at
 TT) and the update partition's setup (-1.8 ps on one endpoint). The top's
-rebuild on them was in detailed routing when r17 landed (global route: setup
--83.7 ps, TNS -0.863 ns, no overflow), so the top's sign-off figures are still
-r15's. Figures below come from the runs named (r13 at
+rebuild on them reached global route (setup -83.7 ps, TNS -0.863 ns, no
+overflow); its detailed route was killed for memory beside a CI run, and the
+top was started again from synthesis on the queue gate change (5bdcfd5), so
+the top's sign-off figures are still r15's. Figures below come from the runs named (r13 at
 commit 1b4348a, r14 at 5093960, r15 at 2be614e, r17 at b1dc684); the run
 table is runs/README.rst.
 
@@ -111,8 +112,8 @@ Open:
   read -106.9 ps on this path at the tree stage and -59.3 ps after global
   route's repair, where the worst path is now `gc_rsp_ready` into the GC
   port queue's clock gates (-83.7 ps), clocked 272 ps ahead of the registers'
-  mean that the port budget counts from; the top was in detailed routing when
-  r17 landed; DRC not run on r15
+  mean that the port budget counts from, which 5bdcfd5 addresses in the RTL
+  (not yet through layout); DRC not run on r15
 - the top's global-route stage took 73 minutes, most of it in the setup
   repair's incremental re-routing (r17)
 - the read grant's budget: from one bank's return register through the
