@@ -36,4 +36,5 @@ r17  b1dc684  l2p_bank    signoff    +0.0149  0       +10.9  0         0    rebu
 r17  b1dc684  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    rebuilt, 30,703 cells, 50.7%, OPEN (setup)
 r17  b1dc684  l2p_top     tree       -0.1069  -0.346  +7.3   --        --   bank clock drivers, pins within 9.4 ps
 r17  b1dc684  l2p_top     groute     -0.0837  -0.863  +0.5   0         --   GC port clock gates and read grant
+r17  5bdcfd5  l2p_top     tree       -0.0834  -0.404  +8.9   --        --   queue gate change; read grant only
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -128,5 +128,9 @@ The top's detailed route started at 05:14 from this database and was killed by t
 out-of-memory handler 19 minutes in (16.6 GB resident, at 80% of its first pass with 9,132 violations),
 while a CI run's Verilator compilations ran beside it. It was not started again: that build is of the
 RTL before 5bdcfd5, which takes the ports' ready inputs out of the response queues' entry clock gates
-for the first of these paths. The top was started again from synthesis on 5bdcfd5's RTL at 06:14, and
-was running when this pass landed.
+for the first of these paths. The top was started again from synthesis on 5bdcfd5's RTL at 06:14. Its placement met (+1.7 ps) and
+its tree stage read setup -83.4 ps (TNS -0.404 ns) and hold +8.9 ps after repair, with the four banks'
+clock pins at 447.6 to 454.1 ps after seven delay buffers; no path from ``gc_rsp_ready`` is among the
+failing ones there, which are the read grant from ``u_bank2`` into the other banks (-83.4 to -64.8 ps),
+``u_bank2`` into ``u_update`` (-69.3 ps) and one engine lock register into ``u_update`` (-23.4 ps). Its
+global route was running when this pass landed.
