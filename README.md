@@ -23,8 +23,8 @@ Not signed off. No level has given SIGNOFF PASS. The RTL was frozen at commit
 15c00b4; two changes followed, each for a reason from a report, both in the
 top: the top takes the update partition's engine access into a register of
 its own (a82b388, r13's top slack), and the response queues' entry clock
-gates no longer wait on the port's ready input (r17's top global route; not
-yet through layout). `make signoff` was run end to end from a clean checkout of commit
+gates no longer wait on the port's ready input (5bdcfd5, r17's top global
+route; built through the top's tree stage so far). `make signoff` was run end to end from a clean checkout of commit
 1b4348a (r13, 3 h 59 min): every level from synthesis to GDS with no router
 marker and no global-route overflow, a full `signoff run` at each level in both
 modes, and the own checks, of which flat timing failed and the rest passed.
@@ -113,7 +113,8 @@ Open:
   route's repair, where the worst path is now `gc_rsp_ready` into the GC
   port queue's clock gates (-83.7 ps), clocked 272 ps ahead of the registers'
   mean that the port budget counts from, which 5bdcfd5 addresses in the RTL
-  (not yet through layout); DRC not run on r15
+  (the path no longer fails at the rebuilt top's tree stage, -83.4 ps there
+  on the read grant); DRC not run on r15
 - the top's global-route stage took 73 minutes, most of it in the setup
   repair's incremental re-routing (r17)
 - the read grant's budget: from one bank's return register through the
