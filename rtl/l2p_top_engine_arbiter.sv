@@ -62,15 +62,25 @@ module l2p_top_engine_arbiter
   logic [SLOT_W-1:0]        access_slot;
   logic [GROUP_IDX_W-1:0]   access_group;
   logic [GROUP_W-1:0]       access_wdata;
+  logic                     access_free;
   logic                     access_load;
+  logic                     access_load_write;
   logic                     access_clk;
+  logic                     skid_valid;
+  logic                     skid_load;
+  logic                     skid_write;
+  logic [1:0]               skid_bank;
+  logic [SLOT_W-1:0]        skid_slot;
+  logic [GROUP_IDX_W-1:0]   skid_group;
+  logic [GROUP_W-1:0]       skid_wdata;
+  logic                     skid_clk;
   logic                     update_writes;
   logic [BANKS-1:0]         pick_update;
   logic [BANKS-1:0]         pick_flush;
   logic [BANKS-1:0]         pick_fill;
   logic [BANKS-1:0]         read_candidate;
-  logic [2*BANKS-1:0]       read_rotated;
-  logic [1:0]               read_pointer;
+  logic [BANKS-1:0]         read_owner;
+  logic [BANKS-1:0]         read_owner_next;
   logic                     read_any;
   logic [1:0]               read_id;
   logic [GROUP_IDX_W-1:0]   read_group;
@@ -89,35 +99,77 @@ module l2p_top_engine_arbiter
   // setup by up to 101.5 ps at SS (r13). The register holds one access and
   // takes the next in the cycle that its bank accepts the one it holds, so
   // accesses still pass one a cycle; each arrives at its bank a cycle later.
-  assign upd_eng_ready = !access_valid || bank_eng_ready[access_bank];
-  assign access_load = upd_eng_valid && upd_eng_ready;
+  //
+  // A second entry, the skid entry, takes the partition's access while the
+  // held one waits for its bank, and the held entry reloads from it first, so
+  // accesses keep their order. upd_eng_ready is then the skid entry's being
+  // empty, a register of the top's own. Taken from the held access's bank,
+  // the ready ran from that bank's eng_ready through the top into the update
+  // partition's engine register and missed setup by 69.3 ps at SS (r17, the
+  // top's tree stage on the RTL of 5bdcfd5).
+  assign access_free = !access_valid || bank_eng_ready[access_bank];
+  assign upd_eng_ready = !skid_valid;
+  assign access_load = access_free && (skid_valid || upd_eng_valid);
+  assign access_load_write = access_load && (skid_valid ? skid_write : upd_eng_write);
+  assign skid_load = upd_eng_valid && !skid_valid && !access_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
-    end else if (upd_eng_ready) begin
-      access_valid <= upd_eng_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (access_free) begin
+        access_valid <= skid_valid || upd_eng_valid;
+      end
+      skid_valid <= skid_valid ? !access_free : skid_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_load) begin
-      access_write <= upd_eng_write;
-      access_bank <= upd_eng_bank;
-      access_slot <= upd_eng_slot;
-      access_group <= upd_eng_group;
+      if (skid_valid) begin
+        access_write <= skid_write;
+        access_bank <= skid_bank;
+        access_slot <= skid_slot;
+        access_group <= skid_group;
+      end else begin
+        access_write <= upd_eng_write;
+        access_bank <= upd_eng_bank;
+        access_slot <= upd_eng_slot;
+        access_group <= upd_eng_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_write <= upd_eng_write;
+      skid_bank <= upd_eng_bank;
+      skid_slot <= upd_eng_slot;
+      skid_group <= upd_eng_group;
     end
   end
 
   l2p_icg u_access_gate (
     .clk         (clk),
-    .enable      (access_load && upd_eng_write),
+    .enable      (access_load_write),
     .test_enable (test_enable),
     .gated_clk   (access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    access_wdata <= upd_eng_wdata;
+    access_wdata <= skid_valid ? skid_wdata : upd_eng_wdata;
+  end
+
+  l2p_icg u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load && upd_eng_write),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_wdata <= upd_eng_wdata;
   end
 
   // BANK ACCESS SELECT
@@ -146,35 +198,43 @@ module l2p_top_engine_arbiter
   assign wbus_data = update_writes ? access_wdata : fill_eng_wdata;
 
   // READ BUS GRANT
-  // A bank is granted only when the engine named by its read can take the
-  // data in the next cycle, which the update partition always can. Banks take
-  // turns by a rotating priority.
+  // A bank's read is a candidate when the engine that it names can take the
+  // data in the next cycle, which the update partition always can. One bank
+  // at a time owns the read bus (read_owner, one-hot), and only the owner is
+  // granted, so a bank's rd_grant follows its own rd_valid and rd_id and a
+  // register. Computed over all four banks' candidates, the grant ran from
+  // one bank's return register through the top into another bank's rd_grant
+  // and missed setup by up to 118 ps at SS (r17, the top's global route).
+  // Ownership passes at the end of each cycle by rotating priority over the
+  // candidates, from the bank after the owner round to the owner itself: a
+  // waiting bank owns the bus in the next cycle, and the owner keeps it while
+  // no other bank waits. A read that finds another owner waits one cycle.
   for (genvar k = 0; k < BANKS; k++) begin : g_candidate
     assign read_candidate[k] = bank_rd_valid[k]
                                && ((bank_rd_id[k] == ENG_UPDATE) || ((bank_rd_id[k] == ENG_FLUSH) && flush_rd_take));
   end
 
-  assign read_rotated = {read_candidate, read_candidate} >> read_pointer;
+  assign bank_rd_grant = read_candidate & read_owner;
 
   always_comb begin
-    bank_rd_grant = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
-      if (read_rotated[i]) begin
-        bank_rd_grant = '0;
-        bank_rd_grant[2'(i) + read_pointer] = 1'b1;
+    read_owner_next = read_owner;
+    for (int o = 0; o < BANKS; o++) begin
+      if (read_owner[o]) begin
+        for (int i = BANKS; i >= 1; i--) begin
+          if (read_candidate[(o + i) % BANKS]) begin
+            read_owner_next = '0;
+            read_owner_next[(o + i) % BANKS] = 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
+      read_owner <= BANKS'(1);
     end else begin
-      for (int k = 0; k < BANKS; k++) begin
-        if (bank_rd_grant[k]) begin
-          read_pointer <= 2'(k) + 2'd1;
-        end
-      end
+      read_owner <= read_owner_next;
     end
   end
 
@@ -246,6 +306,13 @@ module l2p_top_engine_arbiter
   // CHECKS
   read_bus_single: assert property (@(posedge clk) disable iff (!rst_n) (bank_rd_grant & (bank_rd_grant - 1'b1)) == '0);
   read_grant_valid: assert property (@(posedge clk) disable iff (!rst_n) (bank_rd_grant & ~bank_rd_valid) == '0);
+  read_owner_single: assert property (@(posedge clk) disable iff (!rst_n) $onehot(read_owner));
+  read_owner_moves: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_candidate != '0) |-> ((read_owner_next & read_candidate) != '0));
+  skid_behind_access: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> access_valid);
+  skid_held: assert property (@(posedge clk) disable iff (!rst_n)
+    skid_valid && !access_free |=> skid_valid && $stable({skid_write, skid_bank, skid_slot, skid_group})
+      && (!skid_write || $stable(skid_wdata)));
   access_held: assert property (@(posedge clk) disable iff (!rst_n)
     access_valid && !bank_eng_ready[access_bank] |=> access_valid && $stable({access_write, access_bank, access_slot, access_group})
       && (!access_write || $stable(access_wdata)));
