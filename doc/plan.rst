@@ -40,16 +40,27 @@ lookup grants to its bank.
 
 The top registers the metadata query and answer, the commit and the group read
 bus on their way between partitions. The update partition's engine accesses
-enter a one-entry access register in the top's engine arbiter, at the spine's
+enter an access register in the top's engine arbiter, at the spine's
 south end, whose outputs select the bank and the group write bus; it takes the
 next access in the cycle that its bank accepts the one it holds, so accesses
 still pass one a cycle, each a cycle later. Taken straight from the
 partition's port, the access valid had to select the write bus of all four
 banks within its cycle, and 505 bank inputs missed setup by up to 101.5 ps
-(r13). The fill and flush engines' accesses, the banks' ready signals, the read
-grant and the update partition's segment locks still pass through top logic
-from one partition into another in the same cycle, and their budgets are given
-with the partition ports.
+(r13). A second entry behind it, the skid entry, takes the partition's next
+access while the held one waits for its bank, so the partition's
+``eng_ready`` is a register of the top's (the skid entry is empty) and no
+bank's ready reaches the update partition in the same cycle (r17's top missed
+that path by 69.3 ps at its tree stage). One bank at a time owns the group
+read bus, and only the owner is granted, so each bank's ``rd_grant`` follows
+its own ``rd_valid`` and ``rd_id`` and a register; ownership passes at the end
+of each cycle by rotating priority over the banks whose reads can be taken,
+and a read that finds another owner waits one cycle. The grant computed over
+all four banks in the cycle missed setup by 85.6 ps (r15) to 117.9 ps (r17's
+global route) from one bank into another. The fill and flush engines'
+accesses, the banks' ready signals into the top's engines and the update
+partition's segment locks still pass through top logic from one partition
+into another in the same cycle, and their budgets are given with the partition
+ports.
 
 Sizing
 ------
@@ -543,16 +554,18 @@ and the top gets the rest of the 1,076 ps left after uncertainty.
      - 130 ps in the launching partition, 80 ps in the bank
      - output delay 820 ps (keeps 256 ps), bank input delay 880 ps (keeps
        196 ps), top keeps 624 ps
-   * - read grant, from one bank's return register (``rd_valid``,
-       ``rd_id``) through the top's rotating priority into every bank's
+   * - read grant, from a bank's return register (``rd_valid``,
+       ``rd_id``) through the top's owner gate into the same bank's
        ``rd_grant``, which reaches the bank's return register, its clock
        gates and its head issue
-     - the rotating priority, up to 140 um of wire from bank to bank
+     - two gate levels and the 16 um between the bank's ``rd_valid`` and
+       ``rd_grant`` pins (before the owner register, a rotating priority over
+       all four banks and up to 300 um of wire from bank to bank)
      - launching bank 376 ps (the return register near the port edge, as for
        ``rd_data``), capturing bank 626 ps
-     - output delay 700 ps, bank input delay 450 ps; the top keeps 74 ps and
-       meets the path only as far as the banks beat their budgets (r15's top
-       missed it by 85.6 ps when the launching bank kept 576 ps)
+     - output delay 700 ps, bank input delay 450 ps; the top keeps 74 ps.
+       The budgets date from the grant across banks (r15's top missed it by
+       85.6 ps) and are left as they are until the banks are built again
 
 Update
 ------
@@ -695,8 +708,24 @@ Changes after freeze:
   from. The extra write lands in a free entry, since a bypassing push finds
   the store empty and the store is never written when full (``queue_room``).
   The top's bench, coverage and mutant checks pass on it
-  (``signoff run --only design,bench,mutants,coverage``); it has not yet been
-  through layout.
+  (``signoff run --only design,bench,mutants,coverage``). Its tree stage
+  (r17) no longer shows a path from ``gc_rsp_ready``.
+* d58601e, top only: the read bus has an owner register, and only the owning
+  bank is granted; the update access register has a skid entry, and
+  ``upd_eng_ready`` is that entry's being empty (see Units and pipelines,
+  Top). Reason: r17's top on the RTL of 5bdcfd5, whose tree stage missed setup
+  by 83.4 ps from ``u_bank2/rd_valid`` into the other banks' ``rd_grant``
+  (the killed build before it: 117.9 ps at global route after repair) and by
+  69.3 ps from ``u_bank2/eng_ready`` into ``u_update/eng_ready``. The top's
+  ``signoff run --only design,bench,mutants,coverage`` passes on it, with
+  ``update_interval_max`` at 32 cycles (31 before; limit 48), and its tree
+  stage reads setup +13.5 ps and hold +7.4 ps (r18). Each of the four new
+  assertions was seen to fail on a bad input, in the bench built on a copy of
+  the RTL with one change: ``read_owner_single`` with the owner reset to
+  zero, ``read_owner_moves`` with the rotation picking banks without a
+  candidate, ``skid_held`` with the skid entry loading while full (random
+  seed 1; ``test=update_interval`` passes there), and ``skid_behind_access``
+  with the skid entry reset to full.
 
 B0 changes
 ----------
