@@ -123,10 +123,12 @@ proc partition_pin_arrival {pin_name} {
 }
 
 # A buffer of the given master goes in front of iterm, at the iterm's place; returns the buffer's input pin.
+# The buffer's output net is NAME_net: a net and a cell of one name give a netlist that Yosys and Verilator
+# refuse, and the sign-off's parasitics missed those nets (r18's top: u_bank0_clk_driver and three more).
 proc insert_clock_buffer {iterm master name} {
   set block [ord::get_db_block]
   set input [$iterm getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $iterm disconnect
