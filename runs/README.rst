@@ -37,4 +37,7 @@ r17  b1dc684  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    rebu
 r17  b1dc684  l2p_top     tree       -0.1069  -0.346  +7.3   --        --   bank clock drivers, pins within 9.4 ps
 r17  b1dc684  l2p_top     groute     -0.0837  -0.863  +0.5   0         --   GC port clock gates and read grant
 r17  5bdcfd5  l2p_top     tree       -0.0834  -0.404  +8.9   --        --   queue gate change; read grant only
+r18  d58601e  l2p_top     tree       +0.0135  0       +7.4   --        --   read bus owner, access skid entry
+r18  d58601e  l2p_top     groute     -0.0330  -0.352  +7.7   0         --   4.5 min, fill write data paths
+r18  d58601e  l2p_top     signoff    +0.0138  0       +9.3   0         0    28,918 cells, 71.2%, FAIL (net name clash)
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -21,26 +21,25 @@ l2p_bank,wire_length_um,364514
 l2p_top,bench_groups_per_segment,16
 l2p_top,bench_lookup_latency_max,8
 l2p_top,bench_lookups_per_cycle_random,1.76
-l2p_top,bench_update_interval_max,30
+l2p_top,bench_update_interval_max,32
 l2p_top,bench_workload_cycles,2400
 l2p_top,bench_workload_lookups,4800
 l2p_top,bench_workload_updates,50
-l2p_top,cell_area_um2,3646.31
+l2p_top,cell_area_um2,3611.15
 l2p_top,core_area_um2,143545
 l2p_top,die_area_um2,143545
 l2p_top,excepted_endpoints,1152
 l2p_top,exceptions,8
-l2p_top,hold_slack_ns,0.001439
+l2p_top,hold_slack_ns,0.009333
 l2p_top,lookups_per_cycle,2
 l2p_top,max_delays_ns,1.111
 l2p_top,period_ns,1.111
-l2p_top,power_mw,108.5
-l2p_top,setup_slack_ns,-0.101492
-l2p_top,synth_cells,14053
-l2p_top,timed_endpoints,23334
-l2p_top,update_cycles_per_group,1.875
+l2p_top,setup_slack_ns,0.013816
+l2p_top,synth_cells,14980
+l2p_top,timed_endpoints,25490
+l2p_top,update_cycles_per_group,2
 l2p_top,update_rate_ratio,1.02
-l2p_top,wire_length_um,823022
+l2p_top,wire_length_um,826709
 l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lookup_latency_max,8
 l2p_update,bench_lookups_per_cycle_random,1.76
