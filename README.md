@@ -20,27 +20,22 @@ placed levels in doc/images/*_place.png.
 ## Status
 
 Not signed off. No level has given SIGNOFF PASS. The RTL was frozen at commit
-15c00b4; two changes followed, each for a reason from a report, both in the
-top: the top takes the update partition's engine access into a register of
-its own (a82b388, r13's top slack), and the response queues' entry clock
-gates no longer wait on the port's ready input (5bdcfd5, r17's top global
-route; built through the top's tree stage so far). `make signoff` was run end to end from a clean checkout of commit
-1b4348a (r13, 3 h 59 min): every level from synthesis to GDS with no router
-marker and no global-route overflow, a full `signoff run` at each level in both
-modes, and the own checks, of which flat timing failed and the rest passed.
-With the access register the top (r15, on the r14 partitions, `signoff run`
-without drc) misses setup by 85.6 ps on 4 endpoints (TNS -0.156 ns, was
--12.93 ns on 505), now on the banks' read grant. Both partitions were rebuilt
-from synthesis in r17 (commit b1dc684), with the ECO stage's buffer step for
-slew and hold on the routed database, and each gives SIGNOFF OPEN with one
-pending item: the bank's clock-pin slew (62.8 ps on 3 pins against 60 ps at
-TT) and the update partition's setup (-1.8 ps on one endpoint). The top's
-rebuild on them reached global route (setup -83.7 ps, TNS -0.863 ns, no
-overflow); its detailed route was killed for memory beside a CI run, and the
-top was started again from synthesis on the queue gate change (5bdcfd5), so
-the top's sign-off figures are still r15's. Figures below come from the runs named (r13 at
-commit 1b4348a, r14 at 5093960, r15 at 2be614e, r17 at b1dc684); the run
-table is runs/README.rst.
+15c00b4; three changes followed, each for a reason from a report, all in the
+top: the update partition's engine access through a register of the top's
+(a82b388, r13), the response queues' entry clock gates (5bdcfd5, r17) and the
+read bus owner register with a skid entry for the update access (d58601e,
+r17's read grant and engine ready paths). `make signoff` was run end to end
+from a clean checkout of commit 1b4348a (r13). Both partitions were rebuilt
+in r17 (b1dc684) and give SIGNOFF OPEN: the bank's clock-pin slew (62.8 ps on
+3 pins, limit 60) and the update partition's setup (-1.8 ps, one endpoint).
+The top was rebuilt on them in r18 (d58601e, runs/r18_top_read_owner.rst),
+routed with no marker, and its full `signoff run` gives SIGNOFF FAIL: setup
++13.8 ps at SS and hold +9.3 ps at FF pass, DRC and LVS pass, but the netlist
+has a cell and a net of one name (the bank clock drivers), which stops seven
+checks that read it with Yosys and leaves four nets without parasitics; the
+flow is fixed (a3f06fe) and the top is not yet built on it. Figures below
+come from the runs named (r13 at 1b4348a, r17 at b1dc684, r18 at d58601e,
+recorded in a8a783c); the run table is runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -57,13 +52,13 @@ table is runs/README.rst.
 | update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r17, b1dc684 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r17 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps | sign-off, r17 |
-| top setup, SS / hold | >= 0 | -85.6 ps (4 endpoints, TNS -0.156 ns) / -2.7 ps at FF (1 port path) | sign-off, r15, 2be614e |
-| top supply, routing, DRC, LVS | clean | supply, routing and LVS clean (r15); DRC 0 in r13 (deck on 292 of 1,458 windows, as the command samples), not run on r15 | sign-off, r13, r15 |
-| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 27 pins over at SS (worst 389.0 ps); clock-pin slew passes; port skew 62.1 ps on `lk_valid[3]` (limit 55.6) | sign-off, r15 |
+| top setup, SS / hold | >= 0 | +13.8 ps / +9.3 ps at FF, both modes | sign-off, r18, d58601e |
+| top supply, routing, DRC, LVS | clean | routing, LVS and DRC pass (deck on 292 of 1,458 windows, as the command samples); power and IR not run on r18 (netlist name clash) | sign-off, r18 |
+| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 10 pins over at SS (worst 328.8 ps), 31 at FF (331.6 ps); clocks pass, port skew included | sign-off, r18 |
 | top power (workload) | reported | 109.0 mW with the partitions' own runs | sign-off, r13 |
-| top detailed route | no marker | 0 after 29 iterations (52 min) | r13 |
-| top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.6% at most) | r13 |
-| flat timing across the levels | >= 0 | func setup -164.1 ps at SS; hold -6.0 ps at FF in both modes (22 endpoints in two banks); shift setup +86.2 ps | make flat-timing, r13 |
+| top detailed route | no marker | 0 after 4 iterations (60 min) | r18 |
+| top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r18 |
+| flat timing across the levels | >= 0 | func setup -120.5 ps at SS; hold -48.7 ps at SS, -22.5 ps at FF in both modes; four nets unannotated | make flat-timing, r18 |
 | bank utilization | 46% | 46.6% (core 179.334 x 123.120 um) | sign-off, r17 |
 | update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r17 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
@@ -104,25 +99,17 @@ Closed:
   to fail on a mutant (r12)
 
 Open:
-- top: setup -85.6 ps on the read grant from one bank's return register
-  through the top into another bank, which pays up to 58 ps of skew between
-  the banks' clock pins; hold -2.7 ps at FF on one port path; 27 slew pins
-  and port skew 62.1 ps (r15). The rebuild on the r17 partitions, with a
-  clock driver at each bank's pin (daba8b7; the pins within 9.4 ps at SS),
-  read -106.9 ps on this path at the tree stage and -59.3 ps after global
-  route's repair, where the worst path is now `gc_rsp_ready` into the GC
-  port queue's clock gates (-83.7 ps), clocked 272 ps ahead of the registers'
-  mean that the port budget counts from, which 5bdcfd5 addresses in the RTL
-  (the path no longer fails at the rebuilt top's tree stage, -83.4 ps there
-  on the read grant); DRC not run on r15
-- the top's global-route stage took 73 minutes, most of it in the setup
-  repair's incremental re-routing (r17)
-- the read grant's budget: from one bank's return register through the
-  top's rotating priority into another bank's `rd_grant` the path crosses
-  three levels in one cycle; the bank keeps 376 ps out and 626 ps in, which
-  leaves the top 74 ps, and r17's tree stage read 648 ps from a bank's clock
-  pin to its `rd_valid`, 430 ps across the top and a 76 ps setup arc
-  (runs/r17_partition_rebuild.rst); not closed by budgets alone
+- top (r18): the netlist's name clash of cell and net `u_bankN_clk_driver`
+  stops rtl, structure, crossings, equiv, power, ir and gatesim, and leaves
+  those nets without parasitics; `make scan-shift-l2p_top` fails on it too.
+  Fixed in flow/cts.tcl (a3f06fe); the top must be built again from its tree
+  stage, which also restages the partitions' tree stages (their content
+  changed, not their logic)
+- top: 41 slew pins (10 at SS, 31 at FF, up to 331.6 ps); levels, since the
+  partitions' records predate the top's RTL changes
+- flat timing (r18): setup -120.5 ps, hold -48.7 ps; not analysed yet
+- the trial bank with clock leaves of 12 sinks within 30 um passed clock-pin
+  slew but missed port skew by 2.8 ps on one register (r18); not adopted
 - bank: clock-pin slew 62.8 ps at TT on 3 pins, leaves of 20 sinks within
   60 um (r17)
 - update partition: setup -1.8 ps at SS on the read bus's load enable, whose
