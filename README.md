@@ -41,7 +41,7 @@ recorded in a8a783c); the run table is runs/README.rst.
 |---|---|---|---|
 | lookups per cycle (workload) | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | sign-off bench, r14, 5093960 |
 | lookup latency, no conflict | <= 9 cycles | 8 | sign-off bench, r14 |
-| update interval per group | <= 3.0 cycles | 1.94 (31 over 16 groups) | sign-off bench, r15, 2be614e |
+| update interval per group | <= 3.0 cycles | 2.0 (32 over 16 groups) | sign-off bench, r18, d58601e |
 | update rate ratio (workload) | >= 1.0 | 1.02 (50 updates) | sign-off goals, r13, 1b4348a |
 | lookups per cycle, random banks (R12) | reported | 1.76 | sign-off bench, r14 |
 | coverage, lines and branches | >= 90% | 100/100% at every level, with reasoned exclusions | signoff coverage, r13 |
