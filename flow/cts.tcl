@@ -173,6 +173,101 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
   puts "Partition clock pins of $master: a driver each and $added delay buffers"
 }
 
+# PORT REGISTER CLOCK WINDOW
+# Sign-off holds every port register's clock arrival within 5% of the period of the port registers' mean at each
+# corner (clocks port_skew). With leaves of up to 12 sinks within 30 um, the bank's clock-pin slew passed but one
+# port register, md_rsp_fences[50], came 58.4 ps ahead of the mean at SS (bank trial on d58601e's files). Where a
+# level sets port_clock_window (ps), each leaf net's port registers that lead the mean by more than that at any
+# corner get a delay buffer of their own in front of them, until none does or port_clock_rounds is reached.
+# Buffers can only delay, so a late register is reported and left as it is.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni [list $::scan_enable_port]} { lappend inputs $port }
+  }
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/$::register_clock_pin]
+    if {$clock_pin ne ""} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  return [dict values $clock_pins]
+}
+
+# Clock gates are no sinks of the tree and are left out, as sign-off leaves them out of the mean.
+proc port_clock_arrivals {pins} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name registers means
+  set times {}
+  dict for {pin corners} $registers { dict set times [get_full_name $pin] $corners }
+  set arrivals {}
+  foreach pin $pins {
+    set key [get_full_name $pin]
+    if {[dict exists $times $key]} { dict set arrivals $pin [dict get $times $key] }
+  }
+  return $arrivals
+}
+
+if {[info exists port_clock_window]} {
+  set port_pins [port_registers]
+  set delay_index 0
+  for {set round 0} {$round <= $port_clock_rounds} {incr round} {
+    set arrivals [port_clock_arrivals $port_pins]
+    set means {}
+    foreach corner $corners {
+      set sum 0.0
+      dict for {pin times} $arrivals { set sum [expr {$sum + [dict get $times $corner]}] }
+      dict set means $corner [expr {$sum / [dict size $arrivals]}]
+    }
+    set early {}
+    set late 0
+    dict for {pin times} $arrivals {
+      set lead 0.0
+      set lag 0.0
+      foreach corner $corners {
+        set offset [expr {([dict get $times $corner] - [dict get $means $corner]) * 1e12}]
+        set lead [expr {max($lead, -$offset)}]
+        set lag [expr {max($lag, $offset)}]
+      }
+      if {$lead > $port_clock_window} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend early $net $pin
+      }
+      if {$lag > $port_clock_window} { incr late }
+    }
+    set count [llength [concat {*}[dict values $early]]]
+    puts [format "Port register clocks, round %d: %d registers, mean %s; %d lead by over %.0f ps on %d nets, %d lag" \
+      $round [dict size $arrivals] [join [lmap {corner mean} $means { format "%s %.1f ps" $corner [expr {$mean * 1e12}] }] ", "] \
+      $count $port_clock_window [dict size $early] $late]
+    if {!$count || $round == $port_clock_rounds} break
+    dict for {net pins} $early {
+      # The early registers move from the leaf net to a new net, driven by a delay buffer on the leaf net at
+      # their centre.
+      set iterms [lmap pin $pins { [sta::sta_to_db_inst [$pin instance]] findITerm $::register_clock_pin }]
+      set leaf [[lindex $iterms 0] getNet]
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $iterms]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $iterms]}]
+      incr delay_index
+      set delayed [odb::dbNet_create $block port_clk_delay_${delay_index}_net]
+      $delayed setSigType CLOCK
+      set buffer [odb::dbInst_create $block [$db findMaster $port_clock_delay] port_clk_delay_$delay_index]
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm Y] connect $delayed
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "Port register clocks: $delay_index delay buffers"
+}
+
 connect_supplies
 detailed_placement
 

@@ -64,9 +64,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set original [get_property [get_cells $name] ref_name]
     set master [faster_master $original]
     if {$master eq "" || [get_lib_cells -quiet */$master] eq ""} continue
-    if {![dict exists $originals $name]} {
-      dict set originals $name $original
-    }
+    dict lappend originals $name $original
     replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
     incr changed
   }
@@ -76,9 +74,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 puts "ECO: $swapped Vt swaps"
 
-# A swapped cell on a path that now misses hold, or comes within eco_hold_margin of it, goes back to its own Vt,
-# since hold would need new cells. Without the margin the update partition's port paths read -3.7 ps of hold
-# at FF in sign-off (r13) where this stage saw none below 0.
+# A swapped cell on a path that now misses hold, or comes within eco_hold_margin of it, goes back one Vt at a
+# time toward its own, since hold would need new cells. Straight back to its own Vt, the update partition's
+# stage_data_q[92] left SLVT (hold 4.5 ps at FF) for RVT (setup -1.9 ps at SS), where LVT reads +7.6 ps of setup
+# and 11.4 ps of hold (r17's routed database). Without the margin the update partition's port paths read -3.7 ps
+# of hold at FF in sign-off (r13) where this stage saw none below 0.
 set restored 0
 while 1 {
   set undone 0
@@ -89,8 +89,13 @@ while 1 {
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
       set name [get_full_name $inst]
       if {![dict exists $originals $name]} continue
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $originals $name]] 0]
-      dict unset originals $name
+      set earlier [dict get $originals $name]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $earlier end]] 0]
+      if {[llength $earlier] > 1} {
+        dict set originals $name [lrange $earlier 0 end-1]
+      } else {
+        dict unset originals $name
+      }
       incr undone
     }
   }

@@ -51,8 +51,16 @@ set free_enable_modes {shift}
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_cluster_size 20
-set clock_cluster_diameter 60
+# Leaves of up to 20 sinks within 60 um left 3 register clock pins at 62.8 ps of slew at TT against 60 (r17).
+# Leaves of 12 sinks within 30 um, as in the update partition, passed the slew (34.3 ps) but left one port
+# register 58.4 ps ahead of the port registers' mean at SS against 55.6 (bank trial on d58601e's files), so port
+# registers that lead by over port_clock_window get a delay buffer (flow/cts.tcl).
+set clock_cluster_size 12
+set clock_cluster_diameter 30
+set register_clock_pin CLK
+set port_clock_window 35
+set port_clock_rounds 3
+set port_clock_delay BUFx2_ASAP7_75t_R
 set sram_clock_pin clk
 set sram_branch_driver BUFx8_ASAP7_75t_R
 set sram_branch_trunk BUFx12_ASAP7_75t_R
