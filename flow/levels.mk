@@ -1,12 +1,22 @@
 # PARTITION VIEWS
-# Each corner's timing view is written from the routed database in a session of its own, so that it keeps its
-# own clock-to-output.
+# Each corner's timing view is written from the routed database in sessions of its own, so that it keeps its
+# own clock-to-output: setup constraints at VIEW_INPUT_TRANSITION (ps), and hold constraints and arcs at an
+# ideal transition, merged into one view (flow/l2p_top/views.tcl, flow/merge_views.py).
 VIEW_CORNERS := slow typical fast
+VIEW_PASSES := setup hold
+VIEW_INPUT_TRANSITION := 60
 
-build/%/views/abstract.done: build/%/6_final.odb flow/l2p_top/views.tcl
+build/%/views/abstract.done: build/%/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py
 	@mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner LEVEL=$* $(OPENROAD) flow/l2p_top/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	  for pass in $(VIEW_PASSES); do \
+	    VIEW_CORNER=$$corner VIEW_PASS=$$pass VIEW_INPUT_TRANSITION=$(VIEW_INPUT_TRANSITION) LEVEL=$* \
+	      $(OPENROAD) flow/l2p_top/views.tcl > $(@D)/$${corner}_$$pass.log 2>&1 \
+	      || { tail -20 $(@D)/$${corner}_$$pass.log; exit 1; }; \
+	  done; \
+	  python3 flow/merge_views.py $(@D)/$*_$$corner.lib $(@D)/passes/$*_$${corner}_setup.lib \
+	    $(@D)/passes/$*_$${corner}_hold.lib \
+	    $(VIEW_INPUT_TRANSITION) || exit 1; \
 	done
 	touch $@
 

@@ -95,55 +95,25 @@ dict for {level instances} $partitions {
 }
 
 # PARASITICS
-# A layout whose names hold slashes gets a SPEF with | as its divider. OpenSTA finds such names in a netlist read
-# from Verilog only when the SPEF escapes the slash and keeps / as its divider, so that copy is read instead.
-set readable {}
-proc sta_spef {file name} {
-  if {[dict exists $::readable $name]} {
-    return [dict get $::readable $name]
-  }
-  set handle [open $file]
-  set divider /
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match *D_NET* $line]} break
-  }
-  close $handle
-  if {$divider eq "/"} {
-    dict set ::readable $name $file
-    return $file
-  }
-  if {$divider ne "|"} {
-    error "divider $divider in $file"
-  }
-  file mkdir $::report_dir/spef
-  set copy $::report_dir/spef/$name.spef
-  exec sed -e {s#^\*DIVIDER |#*DIVIDER /#} -e {/^\*DIVIDER/!s#\([^\\]\)/#\1\\/#g} -e {/^\*DIVIDER/!s#^/#\\/#} \
-    $file > $copy
-  dict set ::readable $name $copy
-  return $copy
-}
-
-proc read_parasitics {file name {instance ""}} {
-  set file [sta_spef $file $name]
-  if {$instance eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $instance $file
-  }
-  return $file
-}
-
-set spef_reads {l2p_top {}}
+# Read level by level (read_spef -path), a net that crosses a partition's edge keeps only the top's part of its
+# wire, and the part inside the partition is lost: the bank's clock pin read 3.1 fF from the top's driver in r18's
+# flat run against 26.6 fF in the bank's view. scripts/stitch_spef.py joins each partition net to the top net at
+# its pin into one SPEF of the flat design, which is read instead.
+set stitch_args [list [dict get $spefs l2p_top]]
 dict for {level instances} $partitions {
   foreach instance $instances {
-    lappend spef_reads $level $instance
+    lappend stitch_args $instance=[dict get $spefs $level]
   }
 }
-foreach {level instance} $spef_reads {
-  set where [expr {$instance eq "" ? $level : $instance}]
-  set spef_error [catch {read_parasitics [dict get $spefs $level] ${level}_$corner $instance} message]
-  result [expr {!$spef_error}] "$where parasitics [expr {$spef_error ? "not read: $message" : "read from $message"}]"
+file mkdir $report_dir/spef
+set flat_spef $report_dir/spef/flat_${mode}_$corner.spef
+set stitch_error [catch {exec python3 scripts/stitch_spef.py $flat_spef {*}$stitch_args 2>@1} message]
+result [expr {!$stitch_error}] "parasitics stitched [expr {$stitch_error ? "with an error: $message" : "into one SPEF: $message"}]"
+if {$stitch_error} {
+  finish
 }
+set spef_error [catch {read_spef $flat_spef} message]
+result [expr {!$spef_error}] "flat parasitics [expr {$spef_error ? "not read: $message" : "read from $flat_spef"}]"
 
 # Unloaded drivers (scan inputs of chains not yet stitched) have no wire to extract and are left out.
 proc loaded {name} {
@@ -181,8 +151,37 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 }
 
 # CONSTRAINTS
-# The top's port delays count from the mean clock arrival, which the SDC finds over every register of the flat
-# design once the tree is marked built.
+# The top's port delays count from the mean clock arrival of its registers, which the SDC's helper finds once the
+# tree is marked built. At the top's sign-off the partitions are macros, and the helper takes the top's own
+# registers alone; in the flat netlist it would take the partitions' registers too, and moved the reference from
+# the top's registers (775 ps late mean at SS) to a bank register at 612 ps in r18's flat run, which put 48.7 ps of
+# hold misses on the top's input ports that the port budget does not set. So that the flat run judges the same
+# budget, the helper's register list is cut to the top's own registers each time the SDC reads the helper.
+proc top_registers_only {command code result op} {
+  if {![string match *sdc.tcl* $command]} return
+  # The helper defines its procedures afresh each time that it is read.
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found [::clock_arrival::all_latencies $skip]
+    set kept {}
+    dict for {clock pins} $found {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach pattern $::partition_patterns {
+          if {[string match $pattern $name]} { set inside 1 }
+        }
+        if {!$inside} { dict set kept $clock $pin $corners }
+      }
+    }
+    return $kept
+  }
+}
+set partition_patterns [lmap instance [concat {*}[dict values $partitions]] { string cat $instance /* }]
+trace add execution source leave top_registers_only
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set sdc_error [catch {read_sdc constraints/l2p_top/$mode.sdc} message]
 result [expr {!$sdc_error}] \
@@ -192,6 +191,11 @@ if {$sdc_error} {
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "INFO $mode_corner port budget reference $key"
+  }
 }
 result [expr {$clocks eq "propagated"}] "clocks $clocks, limit propagated"
 set_operating_conditions -analysis_type on_chip_variation

@@ -23,11 +23,33 @@ if {$stage eq "6_final.odb"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+# write_timing_model gives each setup and hold constraint one value, at the input transition of the session; at
+# an ideal transition, the constraints gave the top no penalty for the 376 ps of slew at u_bank1's
+# wbus_data[167] in r18, where flat timing found 131 ps more delay inside. So each corner's view is written in two
+# sessions (VIEW_PASS), merged by flow/merge_views.py:
+#   setup: view_input_transition at every data input, for the setup constraints;
+#   hold:  an ideal input transition, for the hold constraints, the arcs and the clock tree paths.
+# The merged view asks for at most view_input_transition at each data input (max_transition), so that its setup
+# constraints stand for every slew that the top may give. write_timing_model leaves out the SDC's on-chip derates
+# (a pass without them wrote the same numbers): the top derates the view's arcs as its own cells, and the
+# constraints carry none of the partition's own derates, which only flat timing judges.
+set pass $::env(VIEW_PASS)
+set view_input_transition $::env(VIEW_INPUT_TRANSITION)
+switch $pass {
+  setup {
+    set_input_transition $view_input_transition [all_inputs -no_clocks]
+  }
+  hold {}
+  default {
+    error "VIEW_PASS $pass: expected setup or hold"
+  }
+}
+file mkdir $views/passes
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/passes/${level}_${corner}_$pass.lib
 
 # ABSTRACT
 # One session writes it; the outline, pins and obstructions are the same at every corner.
-if {$corner eq [lindex $corners 0]} {
+if {$corner eq [lindex $corners 0] && $pass eq "hold"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
   # The bloated obstructions reach 23 nm past the outline and cover the exits of the pins on that edge, so the
