@@ -40,4 +40,6 @@ r17  5bdcfd5  l2p_top     tree       -0.0834  -0.404  +8.9   --        --   queu
 r18  d58601e  l2p_top     tree       +0.0135  0       +7.4   --        --   read bus owner, access skid entry
 r18  d58601e  l2p_top     groute     -0.0330  -0.352  +7.7   0         --   4.5 min, fill write data paths
 r18  d58601e  l2p_top     signoff    +0.0138  0       +9.3   0         0    28,918 cells, 71.2%, FAIL (net name clash)
+r19  a3f06fe  l2p_top     groute     -0.0330  -0.352  +7.7   0         --   tree onward, clock driver nets named apart
+r19  a3f06fe  l2p_top     signoff    +0.0145  0       +9.3   0         0    28,918 cells, 71.2%, FAIL (stale pending rows)
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

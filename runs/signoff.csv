@@ -34,7 +34,8 @@ l2p_top,hold_slack_ns,0.009333
 l2p_top,lookups_per_cycle,2
 l2p_top,max_delays_ns,1.111
 l2p_top,period_ns,1.111
-l2p_top,setup_slack_ns,0.013816
+l2p_top,power_mw,108.441
+l2p_top,setup_slack_ns,0.014486
 l2p_top,synth_cells,14980
 l2p_top,timed_endpoints,25490
 l2p_top,update_cycles_per_group,2

@@ -13,8 +13,9 @@ ring. `EXTENTS_PER_GROUP` is 4 (runs/r01_epg_choice.rst).
 
 A routed bank: four SRAM macros in the west half (mirrored pairs facing a
 compare column), slot, lookup and engine logic east of them, ports on the east
-edge (run r13). The routed update partition and top are in
-doc/images/l2p_update_route.png and doc/images/l2p_top_route.png (r13); the
+edge (run r13). The routed update partition is in
+doc/images/l2p_update_route.png (r13), the routed top in
+doc/images/l2p_top_route.png (r19); the
 placed levels in doc/images/*_place.png.
 
 ## Status
@@ -28,14 +29,17 @@ r17's read grant and engine ready paths). `make signoff` was run end to end
 from a clean checkout of commit 1b4348a (r13). Both partitions were rebuilt
 in r17 (b1dc684) and give SIGNOFF OPEN: the bank's clock-pin slew (62.8 ps on
 3 pins, limit 60) and the update partition's setup (-1.8 ps, one endpoint).
-The top was rebuilt on them in r18 (d58601e, runs/r18_top_read_owner.rst),
-routed with no marker, and its full `signoff run` gives SIGNOFF FAIL: setup
-+13.8 ps at SS and hold +9.3 ps at FF pass, DRC and LVS pass, but the netlist
-has a cell and a net of one name (the bank clock drivers), which stops seven
-checks that read it with Yosys and leaves four nets without parasitics; the
-flow is fixed (a3f06fe) and the top is not yet built on it. Figures below
-come from the runs named (r13 at 1b4348a, r17 at b1dc684, r18 at d58601e,
-recorded in a8a783c); the run table is runs/README.rst.
+The top was rebuilt on them in r19 from its tree stage, with the partition
+clock drivers' nets named apart from their cells (a3f06fe;
+runs/r19_top_names.rst), routed with no marker, and its full `signoff run`
+gives SIGNOFF FAIL only on eight pending rows that r19 made stale (removed
+with its record), and stays open on slew (41 pins) and levels. The partitions are being rebuilt in r20 (bank clock
+leaves of 12 sinks within 30 um with a port register clock window, the ECO
+stage's stepwise Vt restore; runs/r20_partitions.rst), and the partition
+views are written anew for the next top build (8959c47). Figures below come
+from the runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow
+with c628b08's ECO stage, recorded in the commit that adds runs/r19_top_names.rst); the run table is
+runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -52,13 +56,13 @@ recorded in a8a783c); the run table is runs/README.rst.
 | update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r17, b1dc684 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r17 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps | sign-off, r17 |
-| top setup, SS / hold | >= 0 | +13.8 ps / +9.3 ps at FF, both modes | sign-off, r18, d58601e |
-| top supply, routing, DRC, LVS | clean | routing, LVS and DRC pass (deck on 292 of 1,458 windows, as the command samples); power and IR not run on r18 (netlist name clash) | sign-off, r18 |
-| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 10 pins over at SS (worst 328.8 ps), 31 at FF (331.6 ps); clocks pass, port skew included | sign-off, r18 |
-| top power (workload) | reported | 109.0 mW with the partitions' own runs | sign-off, r13 |
-| top detailed route | no marker | 0 after 4 iterations (60 min) | r18 |
-| top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r18 |
-| flat timing across the levels | >= 0 | func setup -120.5 ps at SS; hold -48.7 ps at SS, -22.5 ps at FF in both modes; four nets unannotated | make flat-timing, r18 |
+| top setup, SS / hold | >= 0 | +14.5 ps / +9.3 ps at FF, both modes | sign-off, r19 |
+| top supply, routing, DRC, LVS | clean | routing, LVS and DRC pass (deck on 292 of 1,458 windows, as the command samples); equivalence, gate simulation, crossings and structure pass | sign-off, r19 |
+| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 10 pins over at SS (worst 328.8 ps), 31 at FF (331.6 ps); clocks pass (53.2 ps), port skew 40.7 ps | sign-off, r19 |
+| top power (workload) | reported | 108.4 mW with the partitions' own runs (102.8 mW of it) | sign-off, r19 |
+| top detailed route | no marker | 0 (61 min; ECO stage 54 min, 0 markers) | r19 |
+| top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r19 |
+| flat timing across the levels | >= 0 | func setup -65.9 ps at SS (320 endpoints, the top's write data into the banks); hold +16.5 ps at SS, +3.8 ps at FF; shift passes; parasitics stitched across the partitions' edges | make flat-timing, r19 |
 | bank utilization | 46% | 46.6% (core 179.334 x 123.120 um) | sign-off, r17 |
 | update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r17 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
@@ -66,7 +70,7 @@ recorded in a8a783c); the run table is runs/README.rst.
 | SLVT share | <= 28% | bank 13.2%, update 7.2%, top 9.5% of placed cells, routed | check-outline, r13 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.88%, update 0.19% (r17); top 0.46% (3.22 mV, VDD, at `u_bank3`), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r13) | sign-off |
+| static IR drop | 2% partitions, 1% top | bank 0.88%, update 0.19% (r17); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
 | bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros | sign-off, r17 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
@@ -99,24 +103,23 @@ Closed:
   to fail on a mutant (r12)
 
 Open:
-- top (r18): the netlist's name clash of cell and net `u_bankN_clk_driver`
-  stops rtl, structure, crossings, equiv, power, ir and gatesim, and leaves
-  those nets without parasitics; `make scan-shift-l2p_top` fails on it too.
-  Fixed in flow/cts.tcl (a3f06fe); the top must be built again from its tree
-  stage, which also restages the partitions' tree stages (their content
-  changed, not their logic)
-- top: 41 slew pins (10 at SS, 31 at FF, up to 331.6 ps); levels, since the
-  partitions' records predate the top's RTL changes
-- flat timing (r18): setup -120.5 ps, hold -48.7 ps; not analysed yet
-- the trial bank with clock leaves of 12 sinks within 30 um passed clock-pin
-  slew but missed port skew by 2.8 ps on one register (r18); not adopted
+- top (r19): 41 slew pins (10 at SS, 31 at FF, up to 331.6 ps), buffers that
+  drive one fences bit into all four banks over one net; levels, since the
+  partitions' records are OPEN and predate the top's RTL changes
+- flat timing (r19): see the row above and runs/r19_top_names.rst; the
+  partition views' setup constraints are written at a 60 ps input transition
+  with a 60 ps max_transition at every data input since 8959c47, which the
+  top has not yet been built on
+- the partitions' views carry none of the partitions' own on-chip derates
+  (write_timing_model leaves them out); only flat timing sees them
+- r20 (runs/r20_partitions.rst): the bank rebuilt with clock leaves of 12
+  sinks within 30 um and a port register clock window, the update partition's
+  ECO stage run again with the stepwise Vt restore; not yet signed off in full
 - bank: clock-pin slew 62.8 ps at TT on 3 pins, leaves of 20 sinks within
   60 um (r17)
 - update partition: setup -1.8 ps at SS on the read bus's load enable, whose
   256 registers the tree clocks 63 ps ahead of the port budget's reference
   (r17)
-- flat timing: not run since r13, which read setup -164.1 ps at SS and hold
-  -6.0 ps at FF inside two banks
 - the top's IR figure has ideal supplies at every M7 pin; the package's bumps
   are not modelled
 - the raw `rst_n`'s path through the ports' ready outputs is listed as a
@@ -127,7 +130,7 @@ Open:
   the statement of work's; CE-1's offer cycle printed, not checked
 - 17 flops of the top with an asynchronous reset are outside the scan chains,
   since no ASAP7 scan flop has one
-- the top's pictures in doc/images are r13's, the partitions' r13's
+- the partitions' pictures in doc/images are r13's
 
 ## Use
 
