@@ -42,4 +42,6 @@ r18  d58601e  l2p_top     groute     -0.0330  -0.352  +7.7   0         --   4.5 
 r18  d58601e  l2p_top     signoff    +0.0138  0       +9.3   0         0    28,918 cells, 71.2%, FAIL (net name clash)
 r19  a3f06fe  l2p_top     groute     -0.0330  -0.352  +7.7   0         --   tree onward, clock driver nets named apart
 r19  a3f06fe  l2p_top     signoff    +0.0145  0       +9.3   0         0    28,918 cells, 71.2%, FAIL (stale pending rows)
+r20  c628b08  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    ECO stage again, 31,914 cells, 50.7%, OPEN (setup)
+r20  c628b08  l2p_bank    signoff    +0.0069  0       +7.6   0         0    clock window, 24,617 cells, 46.8%, PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -60,6 +60,10 @@ corners, grid, clocks, exceptions, constrained, sdc, mutants, macros, routing, l
 * levels (open): the partitions' records (r17) say OPEN and predate the top's RTL changes 5bdcfd5 and
   d58601e.
 
+With the rows removed, ``signoff run signoff/l2p_top.toml --only
+rtl,structure,crossings,equiv,power,ir,gatesim,parasitics --out build/signoff_r19_rows`` on the same database
+passed all eight (SIGNOFF PARTIAL, as ``--only`` gives).
+
 Own checks on r19: ``make check-outline-l2p_top`` passed (SLVT 4.6%, pins, channels); ``make
 scan-shift-l2p_top`` passed (24 chains, SCAN SHIFT PASS), which r18's netlist had stopped.
 

@@ -2,22 +2,22 @@ name,figure,value
 l2p_bank,bench_groups_per_segment,16
 l2p_bank,bench_lookup_latency_max,8
 l2p_bank,bench_lookups_per_cycle_random,1.76
-l2p_bank,bench_update_interval_max,31
+l2p_bank,bench_update_interval_max,32
 l2p_bank,bench_workload_cycles,2400
 l2p_bank,bench_workload_lookups,4800
 l2p_bank,bench_workload_updates,50
-l2p_bank,cell_area_um2,3999.59
+l2p_bank,cell_area_um2,4033.41
 l2p_bank,core_area_um2,22079.6
 l2p_bank,die_area_um2,22079.6
 l2p_bank,excepted_endpoints,0
 l2p_bank,exceptions,2
-l2p_bank,hold_slack_ns,0.010854
+l2p_bank,hold_slack_ns,0.007584
 l2p_bank,period_ns,1.111
-l2p_bank,power_mw,24.6073
-l2p_bank,setup_slack_ns,0.014872
+l2p_bank,power_mw,24.6256
+l2p_bank,setup_slack_ns,0.006851
 l2p_bank,synth_cells,16262
 l2p_bank,timed_endpoints,27474
-l2p_bank,wire_length_um,364514
+l2p_bank,wire_length_um,365610
 l2p_top,bench_groups_per_segment,16
 l2p_top,bench_lookup_latency_max,8
 l2p_top,bench_lookups_per_cycle_random,1.76
@@ -44,7 +44,7 @@ l2p_top,wire_length_um,826709
 l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lookup_latency_max,8
 l2p_update,bench_lookups_per_cycle_random,1.76
-l2p_update,bench_update_interval_max,31
+l2p_update,bench_update_interval_max,32
 l2p_update,bench_workload_cycles,2400
 l2p_update,bench_workload_lookups,4800
 l2p_update,bench_workload_updates,50
@@ -55,7 +55,7 @@ l2p_update,excepted_endpoints,0
 l2p_update,exceptions,2
 l2p_update,hold_slack_ns,0.009795
 l2p_update,period_ns,1.111
-l2p_update,power_mw,4.37928
+l2p_update,power_mw,4.31996
 l2p_update,setup_slack_ns,-0.001764
 l2p_update,synth_cells,23927
 l2p_update,timed_endpoints,28002

@@ -20,25 +20,27 @@ placed levels in doc/images/*_place.png.
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. The RTL was frozen at commit
+The design is not signed off; of its levels, the bank gives SIGNOFF PASS. The
+RTL was frozen at commit
 15c00b4; three changes followed, each for a reason from a report, all in the
 top: the update partition's engine access through a register of the top's
 (a82b388, r13), the response queues' entry clock gates (5bdcfd5, r17) and the
 read bus owner register with a skid entry for the update access (d58601e,
 r17's read grant and engine ready paths). `make signoff` was run end to end
-from a clean checkout of commit 1b4348a (r13). Both partitions were rebuilt
-in r17 (b1dc684) and give SIGNOFF OPEN: the bank's clock-pin slew (62.8 ps on
-3 pins, limit 60) and the update partition's setup (-1.8 ps, one endpoint).
-The top was rebuilt on them in r19 from its tree stage, with the partition
-clock drivers' nets named apart from their cells (a3f06fe;
-runs/r19_top_names.rst), routed with no marker, and its full `signoff run`
-gives SIGNOFF FAIL only on eight pending rows that r19 made stale (removed
-with its record), and stays open on slew (41 pins) and levels. The partitions are being rebuilt in r20 (bank clock
-leaves of 12 sinks within 30 um with a port register clock window, the ECO
-stage's stepwise Vt restore; runs/r20_partitions.rst), and the partition
-views are written anew for the next top build (8959c47). Figures below come
-from the runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow
-with c628b08's ECO stage, recorded in the commit that adds runs/r19_top_names.rst); the run table is
+from a clean checkout of commit 1b4348a (r13). The bank, rebuilt in r20 with
+clock leaves of 12 sinks within 30 um and a port register clock window
+(c628b08; runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition
+(r20, its ECO stage run again) gives SIGNOFF OPEN on one setup endpoint
+(-1.8 ps). The top was rebuilt in r19 from its tree stage on the r17
+partitions, with the partition clock drivers' nets named apart from their
+cells (a3f06fe; runs/r19_top_names.rst), routed with no marker; its full
+`signoff run` gives SIGNOFF FAIL only on eight pending rows that r19 made
+stale (removed; the eight checks pass in a run of their own) and stays open
+on slew (41 pins) and levels. The top is not yet built on the r20 partitions
+or on the partition views written anew in 8959c47. Figures below come from
+the runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow with
+c628b08's ECO stage, r20 on c628b08), recorded in the commits that add
+runs/r19_top_names.rst and runs/r20_partitions.rst; the run table is
 runs/README.rst.
 
 | target | limit | measured | run, commit |
@@ -50,10 +52,10 @@ runs/README.rst.
 | lookups per cycle, random banks (R12) | reported | 1.76 | sign-off bench, r14 |
 | coverage, lines and branches | >= 90% | 100/100% at every level, with reasoned exclusions | signoff coverage, r13 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 at bank and update, 30 of 30 at the top; control mutants 18, 19 and 20 of 20 | signoff mutants, r13 |
-| bank setup, SS / hold | >= 0 | +14.9 ps / +10.9 ps at FF | sign-off, r17, b1dc684 |
-| bank DRC, LVS, routing, clocks | clean | DRC 0, LVS and routing clean; clock-pin slew 62.8 ps on 3 of 6,038 pins (limit 60), port skew 37.6 ps | sign-off, r17 |
-| bank slew | <= 320 ps | passes | sign-off, r17 |
-| update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r17, b1dc684 |
+| bank setup, SS / hold | >= 0 | +6.9 ps / +7.6 ps at FF | sign-off, r20 |
+| bank DRC, LVS, routing, clocks | clean | DRC 0, LVS and routing clean; clock-pin slew 34.2 ps at TT (limit 60), port skew 40.1 ps (limit 55.6) | sign-off, r20 |
+| bank slew | <= 320 ps | passes | sign-off, r20 |
+| update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r20 (as r17) |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r17 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps | sign-off, r17 |
 | top setup, SS / hold | >= 0 | +14.5 ps / +9.3 ps at FF, both modes | sign-off, r19 |
@@ -63,15 +65,15 @@ runs/README.rst.
 | top detailed route | no marker | 0 (61 min; ECO stage 54 min, 0 markers) | r19 |
 | top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r19 |
 | flat timing across the levels | >= 0 | func setup -65.9 ps at SS (320 endpoints, the top's write data into the banks); hold +16.5 ps at SS, +3.8 ps at FF; shift passes; parasitics stitched across the partitions' edges | make flat-timing, r19 |
-| bank utilization | 46% | 46.6% (core 179.334 x 123.120 um) | sign-off, r17 |
+| bank utilization | 46% | 46.8% (core 179.334 x 123.120 um) | sign-off, r20 |
 | update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r17 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
-| hold buffers per bank (R10) | reported | 969 (544 at the tree, 407 at global route, 18 in the ECO stage) | r17 |
+| hold buffers per bank (R10) | reported | 929 in the final netlist (533 at the tree) | r20 |
 | SLVT share | <= 28% | bank 13.2%, update 7.2%, top 9.5% of placed cells, routed | check-outline, r13 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.88%, update 0.19% (r17); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
-| bank power (workload) | reported | 24.6 mW, 22.4 mW of it the four macros | sign-off, r17 |
+| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r17); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
+| bank power (workload) | reported | 24.6 mW | sign-off, r20 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
 macro path is an estimate.
@@ -112,14 +114,12 @@ Open:
   top has not yet been built on
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out); only flat timing sees them
-- r20 (runs/r20_partitions.rst): the bank rebuilt with clock leaves of 12
-  sinks within 30 um and a port register clock window, the update partition's
-  ECO stage run again with the stepwise Vt restore; not yet signed off in full
-- bank: clock-pin slew 62.8 ps at TT on 3 pins, leaves of 20 sinks within
-  60 um (r17)
+- r20 (runs/r20_partitions.rst): the top is not yet built on the r20
+  partitions and their new views; the update partition's stepwise Vt restore
+  left its one setup miss as it was
 - update partition: setup -1.8 ps at SS on the read bus's load enable, whose
   256 registers the tree clocks 63 ps ahead of the port budget's reference
-  (r17)
+  (r17, again in r20)
 - the top's IR figure has ideal supplies at every M7 pin; the package's bumps
   are not modelled
 - the raw `rst_n`'s path through the ports' ready outputs is listed as a
