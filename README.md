@@ -22,10 +22,10 @@ placed levels in doc/images/*_place.png.
 
 The design is not signed off; of its levels, the bank gives SIGNOFF PASS.
 The RTL was frozen at commit 15c00b4; three changes followed, each for a
-reason from a report, all in the top: the update partition's engine access through a register of the top's
-(a82b388, r13), the response queues' entry clock gates (5bdcfd5, r17) and the
-read bus owner register with a skid entry for the update access (d58601e,
-r17's read grant and engine ready paths). `make signoff` was run end to end
+reason from a report, all in the top: the update partition's engine access
+through a register of the top's (a82b388, r13), the response queues' entry
+clock gates (5bdcfd5, r17) and the read bus owner register with a skid entry
+for the update access (d58601e, r17's read grant and engine ready paths). `make signoff` was run end to end
 from a clean checkout of commit 1b4348a (r13). The bank, rebuilt in r20 with
 clock leaves of 12 sinks within 30 um and a port register clock window
 (c628b08; runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition
