@@ -20,24 +20,24 @@ placed levels in doc/images/*_place.png.
 
 ## Status
 
-The design is not signed off; of its levels, the bank gives SIGNOFF PASS.
-The RTL was frozen at commit 15c00b4; three changes followed, each for a
-reason from a report, all in the top: the update partition's engine access
-through a register of the top's (a82b388, r13), the response queues' entry
-clock gates (5bdcfd5, r17) and the read bus owner register with a skid entry
-for the update access (d58601e, r17's read grant and engine ready paths). `make signoff` was run end to end
-from a clean checkout of commit 1b4348a (r13). The bank, rebuilt in r20 with
-clock leaves of 12 sinks within 30 um and a port register clock window
-(c628b08; runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition
-(r20, its ECO stage run again) gives SIGNOFF OPEN on one setup endpoint
-(-1.8 ps). The top was rebuilt in r19 from its tree stage on the r17
-partitions, with the partition clock drivers' nets named apart from their
-cells (a3f06fe; runs/r19_top_names.rst), routed with no marker; its full
+The design is not signed off; of its levels, the bank gives SIGNOFF PASS. The
+RTL was frozen at commit 15c00b4; three changes followed, each for a reason
+from a report, all in the top: the update partition's engine access through a
+register of the top's (a82b388, r13), the response queues' entry clock gates
+(5bdcfd5, r17) and the read bus owner register with a skid entry for the
+update access (d58601e, r17's read grant and engine ready paths). `make
+signoff` was run end to end from a clean checkout of commit 1b4348a (r13). The
+bank, rebuilt in r20 with clock leaves of 12 sinks within 30 um and a port
+register clock window (c628b08; runs/r20_partitions.rst), gives SIGNOFF PASS.
+The update partition (r20, its ECO stage run again) gives SIGNOFF OPEN on one
+setup endpoint (-1.8 ps). The top was rebuilt in r19 from its tree stage on
+the r17 partitions, with the partition clock drivers' nets named apart from
+their cells (a3f06fe; runs/r19_top_names.rst), routed with no marker; its full
 `signoff run` gives SIGNOFF FAIL only on eight pending rows that r19 made
-stale (removed; the eight checks pass in a run of their own) and stays open
-on slew (41 pins) and levels. The top is not yet built on the r20 partitions
-or on the partition views written anew in 8959c47. Figures below come from
-the runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow with
+stale (removed; the eight checks pass in a run of their own) and stays open on
+slew (41 pins) and levels. The top is not yet built on the r20 partitions or
+on the partition views written anew in 8959c47. Figures below come from the
+runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow with
 c628b08's ECO stage, r20 on c628b08), recorded in the commits that add
 runs/r19_top_names.rst and runs/r20_partitions.rst; the run table is
 runs/README.rst.
