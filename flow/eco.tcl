@@ -74,33 +74,72 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 puts "ECO: $swapped Vt swaps"
 
-# A swapped cell on a path that now misses hold, or comes within eco_hold_margin of it, goes back one Vt at a
-# time toward its own, since hold would need new cells. Straight back to its own Vt, the update partition's
-# stage_data_q[92] left SLVT (hold 4.5 ps at FF) for RVT (setup -1.9 ps at SS), where LVT reads +7.6 ps of setup
-# and 11.4 ps of hold (r17's routed database). Without the margin the update partition's port paths read -3.7 ps
-# of hold at FF in sign-off (r13) where this stage saw none below 0.
+# A swapped cell on a path that now misses hold, or comes within eco_hold_margin of it, goes back one Vt toward
+# its own, since hold would need new cells. Without the margin the update partition's port paths read -3.7 ps of
+# hold at FF in sign-off (r13) where this stage saw none below 0. Each round steps back one swapped cell on each
+# such path, the one with the most setup slack at its pins, so that the cells that setup needs go back last.
+# Stepping back every swapped cell of the path at once, and a cell once for each of its pins on the path, sent the
+# update partition's stage_data_q[92] from SLVT to RVT in r17 and r20 (setup -1.9 ps at SS): it launches a shift
+# path into eng_wdata[140]'s scan input with 4.6 ps of hold, and its clock and output pins each stepped it back.
+# On that database this rule steps it back once, to LVT (setup +6.7 ps, hold +11.4 ps on that shift path), and 10
+# cells in all where the old one stepped back 14.
+proc setup_slack_of_cell {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set restored 0
-while 1 {
-  set undone 0
+for {set round 0} {1} {incr round} {
+  # The paths' swapped cells are listed before any slack is asked for, since a timing update invalidates the
+  # path ends that find_timing_paths returned.
+  set path_cells {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
     -slack_max $eco_hold_margin] {
+    set names {}
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
       set name [get_full_name $inst]
-      if {![dict exists $originals $name]} continue
-      set earlier [dict get $originals $name]
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $earlier end]] 0]
-      if {[llength $earlier] > 1} {
-        dict set originals $name [lrange $earlier 0 end-1]
-      } else {
-        dict unset originals $name
+      if {[dict exists $originals $name] && $name ni $names} {
+        lappend names $name
       }
-      incr undone
+    }
+    if {[llength $names]} {
+      lappend path_cells $names
     }
   }
-  incr restored $undone
-  if {!$undone} break
+  set chosen {}
+  foreach names $path_cells {
+    set best ""
+    set best_slack -1e9
+    foreach name $names {
+      set slack [setup_slack_of_cell $name]
+      if {$slack > $best_slack} {
+        set best $name
+        set best_slack $slack
+      }
+    }
+    dict set chosen $best 1
+  }
+  if {![dict size $chosen]} break
+  foreach name [dict keys $chosen] {
+    set earlier [dict get $originals $name]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $earlier end]] 0]
+    if {[llength $earlier] > 1} {
+      dict set originals $name [lrange $earlier 0 end-1]
+    } else {
+      dict unset originals $name
+    }
+  }
+  incr restored [dict size $chosen]
+  puts "ECO restore round $round: [dict size $chosen] cells back one Vt"
 }
 puts "ECO: $restored swaps undone for hold"
 
