@@ -83,13 +83,18 @@ puts "ECO: $swapped Vt swaps"
 # path into eng_wdata[140]'s scan input with 4.6 ps of hold, and its clock and output pins each stepped it back.
 # On that database this rule steps it back once, to LVT (setup +6.7 ps, hold +11.4 ps on that shift path), and 10
 # cells in all where the old one stepped back 14.
+# Slack is read from the worst path through each pin (or ending at it): after the swaps, the pins' own
+# slack_max properties left the timer's worst slack at -790.6 ps on a database whose worst path read +6.7 ps.
 proc setup_slack_of_cell {name} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name]] {
     if {[get_property $pin is_clock]} continue
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
+    set ends [find_timing_paths -path_delay max -through $pin]
+    if {![llength $ends] && [get_property $pin direction] eq "input"} {
+      set ends [find_timing_paths -path_delay max -to $pin]
+    }
+    if {[llength $ends]} {
+      set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}]
     }
   }
   return $worst
