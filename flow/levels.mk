@@ -4,9 +4,11 @@
 # ideal transition, merged into one view (flow/l2p_top/views.tcl, flow/merge_views.py).
 VIEW_CORNERS := slow typical fast
 VIEW_PASSES := setup hold
-VIEW_INPUT_TRANSITION := 60
+# At 60 ps, 150 bank inputs of the top read up to 97.6 ps on its global routes, and the repair on global routes
+# took about 3.5 minutes for each net that it buffered (r21, stopped after 50 minutes).
+VIEW_INPUT_TRANSITION := 100
 
-build/%/views/abstract.done: build/%/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py
+build/%/views/abstract.done: build/%/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py flow/levels.mk
 	@mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
 	  for pass in $(VIEW_PASSES); do \
