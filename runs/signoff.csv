@@ -48,15 +48,15 @@ l2p_update,bench_update_interval_max,32
 l2p_update,bench_workload_cycles,2400
 l2p_update,bench_workload_lookups,4800
 l2p_update,bench_workload_updates,50
-l2p_update,cell_area_um2,5119.13
+l2p_update,cell_area_um2,5119.2
 l2p_update,core_area_um2,10165.9
 l2p_update,die_area_um2,10165.9
 l2p_update,excepted_endpoints,0
 l2p_update,exceptions,2
-l2p_update,hold_slack_ns,0.009795
+l2p_update,hold_slack_ns,0.009759
 l2p_update,period_ns,1.111
-l2p_update,power_mw,4.31996
-l2p_update,setup_slack_ns,-0.001764
+l2p_update,power_mw,4.3202
+l2p_update,setup_slack_ns,0.007804
 l2p_update,synth_cells,23927
 l2p_update,timed_endpoints,28002
-l2p_update,wire_length_um,324022
+l2p_update,wire_length_um,324023
