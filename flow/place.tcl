@@ -15,6 +15,71 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable_port \
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# PARTITION INPUT BUFFERS
+# Where the level sets partition_input_buffer, each data input of a partition whose driver lies more than
+# partition_input_distance um away gets a buffer of its own just outside the partition's edge, kept from timing
+# repair's unbuffering by dont_touch. A partition's view holds its setup constraints for input slews up to its
+# max_transition (flow/levels.mk); at the top, the placement's estimate saw 8 bank inputs over 60 ps where the
+# global routes read 150 (up to 97.6 ps), and the repair on global routes took about 3.5 minutes a net (r21).
+proc buffer_partition_inputs {master_name distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicro]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [expr {$distance * $dbu}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set driver [$bterm getBBox]
+      }
+      if {$driver eq ""} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set dx [expr {abs($x - ([$driver xMin] + [$driver xMax]) / 2)}]
+      set dy [expr {abs($y - ([$driver yMin] + [$driver yMax]) / 2)}]
+      if {$dx + $dy <= $limit} continue
+      # Just outside the nearest edge of the partition; the legaliser takes it to a row.
+      set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+        [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+      set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+      set step [expr {2 * $dbu}]
+      switch $edge {
+        0 { set x [expr {[$outline xMin] - $step}] }
+        1 { set x [expr {[$outline xMax] + $step}] }
+        2 { set y [expr {[$outline yMin] - $step}] }
+        3 { set y [expr {[$outline yMax] + $step}] }
+      }
+      set name partition_input_[incr count]
+      set buffer [odb::dbInst_create $block $master $name]
+      set buffered [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      $iterm connect $buffered
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set_dont_touch [get_cells $name]
+    }
+  }
+  puts "Partition inputs: $count buffers of $master_name"
+}
+if {[info exists partition_input_buffer]} {
+  buffer_partition_inputs $partition_input_buffer $partition_input_distance
+  connect_supplies
+}
+
 # ELECTRICAL REPAIR
 repair_design
 detailed_placement

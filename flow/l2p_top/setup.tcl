@@ -54,6 +54,9 @@ set whitespace_density 50
 
 # PLACEMENT
 set place_density 0.35
+# Partition data inputs driven from farther than this many um get a buffer at the pin (flow/place.tcl).
+set partition_input_buffer BUFx4_ASAP7_75t_R
+set partition_input_distance 25
 set scan_enable_port scan_en
 set slvt_limit 0.28
 
