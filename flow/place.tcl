@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # global routes read 150 (up to 97.6 ps), and the repair on global routes took about 3.5 minutes a net (r21).
 proc buffer_partition_inputs {master_name distance} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicro]
+  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set limit [expr {$distance * $dbu}]
   set count 0
