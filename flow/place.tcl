@@ -27,6 +27,7 @@ proc buffer_partition_inputs {master_name distance} {
   set master [[ord::get_db] findMaster $master_name]
   set limit [expr {$distance * $dbu}]
   set count 0
+  set names {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::partitions} continue
     set outline [$inst getBBox]
@@ -70,14 +71,20 @@ proc buffer_partition_inputs {master_name distance} {
       $iterm connect $buffered
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set_dont_touch [get_cells $name]
+      lappend names $name
     }
+  }
+  # Supplies first: global connection skips a cell that is dont_touch.
+  connect_supplies
+  foreach name $names {
+    set_dont_touch [get_cells $name]
   }
   puts "Partition inputs: $count buffers of $master_name"
 }
 if {[info exists partition_input_buffer]} {
   buffer_partition_inputs $partition_input_buffer $partition_input_distance
-  connect_supplies
+  # The new cells and nets leave the placement parasitics stale (EST-0104 in repair_design).
+  estimate_parasitics -placement
 }
 
 # ELECTRICAL REPAIR
