@@ -17,9 +17,10 @@ estimate_parasitics -placement
 
 # PARTITION INPUT BUFFERS
 # Where the level sets partition_input_buffer, each data input of a partition whose driver lies more than
-# partition_input_distance um away gets a buffer of its own just outside the partition's edge, kept from timing
-# repair's unbuffering by dont_touch. A partition's view holds its setup constraints for input slews up to its
-# max_transition (flow/levels.mk); at the top, the placement's estimate saw 8 bank inputs over 60 ps where the
+# partition_input_distance um away gets a buffer of its own just outside the partition's edge. They are not
+# dont_touch, since repair_design then stops when it buffers the net that drives them (RSZ-3006), so timing
+# repair may take some out again; the stage prints how many it kept. A partition's view holds its setup
+# constraints for input slews up to its max_transition (flow/levels.mk); at the top, the placement's estimate saw 8 bank inputs over 60 ps where the
 # global routes read 150 (up to 97.6 ps), and the repair on global routes took about 3.5 minutes a net (r21).
 proc buffer_partition_inputs {master_name distance} {
   set block [ord::get_db_block]
@@ -27,7 +28,6 @@ proc buffer_partition_inputs {master_name distance} {
   set master [[ord::get_db] findMaster $master_name]
   set limit [expr {$distance * $dbu}]
   set count 0
-  set names {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::partitions} continue
     set outline [$inst getBBox]
@@ -71,14 +71,9 @@ proc buffer_partition_inputs {master_name distance} {
       $iterm connect $buffered
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      lappend names $name
     }
   }
-  # Supplies first: global connection skips a cell that is dont_touch.
   connect_supplies
-  foreach name $names {
-    set_dont_touch [get_cells $name]
-  }
   puts "Partition inputs: $count buffers of $master_name"
 }
 if {[info exists partition_input_buffer]} {
@@ -101,6 +96,9 @@ connect_supplies
 estimate_parasitics -placement
 
 # REPORTS
+if {[info exists partition_input_buffer]} {
+  puts "Partition inputs: [llength [get_cells -quiet partition_input_*]] buffers kept"
+}
 set reports $build_dir/reports
 file mkdir $reports
 report_worst_slack -max -digits 1 > $reports/place_wns.txt
