@@ -45,4 +45,5 @@ r19  a3f06fe  l2p_top     signoff    +0.0145  0       +9.3   0         0    28,9
 r20  c628b08  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    ECO stage again, 31,914 cells, 50.7%, OPEN (setup)
 r20  c628b08  l2p_bank    signoff    +0.0069  0       +7.6   0         0    clock window, 24,617 cells, 46.8%, PASS
 r21  68775b8  l2p_update  signoff    +0.0078  0       +9.8   0         0    hold restore mended, 31,915 cells, 50.7%, PASS
+r21  fd7a779  l2p_top     tree       -0.0066  -0.007  +8.1   --        --   1,308 partition input buffers, 100 ps views
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -29,9 +29,9 @@ reads +6.7 ps after the restore.
 
 On r20's routed bank database the same probe found no swapped cell on any hold path within the margin (831
 swaps, 0 undone, as in r20), so the new rule does nothing there and the bank's ECO stage writes the same
-database; the bank was not restaged in this build (``make -o``). A check that runs the bank's ECO stage on
-the new flow in a separate build, for comparison with r20's database byte for byte, was started; its result
-is given below.
+database; the bank was not restaged in this build (``make -o``). The bank's ECO stage was then run on 68775b8's
+flow in a separate build that holds r20's bank (00:05 to 01:04): it wrote a ``5_3_eco.odb`` identical byte for
+byte to r20's (md5 88b81de5...), so the bank's r20 database, GDS, views and sign-off stand on the new flow.
 
 Update partition
 ----------------
@@ -70,3 +70,34 @@ where placement's estimate had seen 8, and the repair on global routes took abou
 it buffered, legalising the whole top each time; it was stopped after 50 minutes. The views are now written at
 a 100 ps input transition with a max_transition of 100 ps (d061b75), for both partitions, from the bank's r20
 and the update partition's r21 databases.
+
+Partition input buffers
+-----------------------
+
+On the 100 ps views, a probe on the tree stage's database (no input buffers) read 76 pins over their limit on
+the global routes, 69 of them bank inputs (up to 139.1 ps at ``u_bank0/meta_fences[198]``), where placement's
+estimate had seen 8. The placement stage now gives each partition data input whose driver lies more than
+25 um away a BUFx4 of its own just outside the partition's edge (flow/place.tcl, ``partition_input_buffer``
+in the top's setup; a no-op at the partitions). Two starts stopped on the step itself: global connection skips
+a dont_touch cell, and repair_design stops (RSZ-3006) when it buffers a net that drives a dont_touch cell, so
+the buffers are plain cells. The partitions' placement stages, run again on the new flow/place.tcl in the
+separate build, wrote databases identical byte for byte to their r17 ones (update 6984e2e5..., bank
+6127d8cc...).
+
+The top from floorplan on fd7a779's flow (01:56 onward, four threads):
+
+==========  ==================================================================================================
+stage       result
+==========  ==================================================================================================
+place       1,308 partition input buffers, all kept after timing repair; setup +2.1 ps; 71% utilization
+tree        bank clock pins 412.2, 424.7, 411.6 and 412.3 ps at SS, a driver each and no delay buffer;
+            4,609 hold buffers; after repair setup -6.6 ps, hold +8.1 ps
+groute      no overflow (M3 at most, 21.6% in all); setup -44.7 ps (TNS -1.72 ns) and hold -10.6 ps before
+            repair
+==========  ==================================================================================================
+
+On the global routes 22 pins were over their limit (probe on the tree stage's database), 15 of them bank
+inputs at 100.1 to 108.1 ps; each is driven by a buffer 0.9 to 6.1 um away with the bank pin as its only load
+(a partition input buffer or a repair buffer), so the slew comes from the buffer's own input, at the end of the
+long nets from the spine, and from the pin's load. The repair on global routes again legalised the whole top for
+every one to four cells that it added, about two minutes each.

@@ -20,26 +20,28 @@ placed levels in doc/images/*_place.png.
 
 ## Status
 
-The design is not signed off; of its levels, the bank gives SIGNOFF PASS. The
-RTL was frozen at commit 15c00b4; three changes followed, each for a reason
-from a report, all in the top: the update partition's engine access through a
-register of the top's (a82b388, r13), the response queues' entry clock gates
-(5bdcfd5, r17) and the read bus owner register with a skid entry for the
-update access (d58601e, r17's read grant and engine ready paths). `make
-signoff` was run end to end from a clean checkout of commit 1b4348a (r13). The
-bank, rebuilt in r20 with clock leaves of 12 sinks within 30 um and a port
-register clock window (c628b08; runs/r20_partitions.rst), gives SIGNOFF PASS.
-The update partition (r20, its ECO stage run again) gives SIGNOFF OPEN on one
-setup endpoint (-1.8 ps). The top was rebuilt in r19 from its tree stage on
-the r17 partitions, with the partition clock drivers' nets named apart from
-their cells (a3f06fe; runs/r19_top_names.rst), routed with no marker; its full
-`signoff run` gives SIGNOFF FAIL only on eight pending rows that r19 made
-stale (removed; the eight checks pass in a run of their own) and stays open on
-slew (41 pins) and levels. The top is not yet built on the r20 partitions or
-on the partition views written anew in 8959c47. Figures below come from the
-runs named (r13 at 1b4348a, r17 at b1dc684, r19 on a3f06fe's flow with
-c628b08's ECO stage, r20 on c628b08), recorded in the commits that add
-runs/r19_top_names.rst and runs/r20_partitions.rst; the run table is
+The design is not signed off; of its levels, the bank and the update
+partition give SIGNOFF PASS. The RTL was frozen at commit 15c00b4; three
+changes followed, each for a reason from a report, all in the top: the update
+partition's engine access through a register of the top's (a82b388, r13), the
+response queues' entry clock gates (5bdcfd5, r17) and the read bus owner
+register with a skid entry for the update access (d58601e, r17's read grant
+and engine ready paths). `make signoff` was run end to end from a clean
+checkout of commit 1b4348a (r13). The bank, rebuilt in r20 with clock leaves
+of 12 sinks within 30 um and a port register clock window (c628b08;
+runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition's ECO
+stage was run again in r21 on the mended hold restore (68775b8;
+runs/r21_restore_views.rst) and gives SIGNOFF PASS. The top's last sign-off
+is r19's, on the r17 partitions (a3f06fe; runs/r19_top_names.rst): routed
+with no marker, SIGNOFF FAIL only on eight pending rows that r19 made stale
+(removed; the eight checks pass in a run of their own), open on slew (41
+pins) and levels. The top is being rebuilt in r21 on the r20 bank, the r21
+update partition and views written at a 100 ps input transition, with a
+buffer at each far-driven partition input; it has no sign-off run yet.
+Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r19
+on a3f06fe's flow with c628b08's ECO stage, r20 on c628b08, r21 on 68775b8),
+recorded in the commits that add runs/r19_top_names.rst,
+runs/r20_partitions.rst and runs/r21_restore_views.rst; the run table is
 runs/README.rst.
 
 | target | limit | measured | run, commit |
@@ -54,9 +56,9 @@ runs/README.rst.
 | bank setup, SS / hold | >= 0 | +6.9 ps / +7.6 ps at FF | sign-off, r20 |
 | bank DRC, LVS, routing, clocks | clean | DRC 0, LVS and routing clean; clock-pin slew 34.2 ps at TT (limit 60), port skew 40.1 ps (limit 55.6) | sign-off, r20 |
 | bank slew | <= 320 ps | passes | sign-off, r20 |
-| update setup, SS / hold | >= 0 | -1.8 ps (1 of 13,380 endpoints) / +9.8 ps at FF | sign-off, r20 (as r17) |
-| update DRC, LVS, routing, grid | clean | clean | sign-off, r17 |
-| update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps | sign-off, r17 |
+| update setup, SS / hold | >= 0 | +7.8 ps / +9.8 ps at FF | sign-off, r21 |
+| update DRC, LVS, routing, grid | clean | clean | sign-off, r21 |
+| update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps, port skew 21.9 ps | sign-off, r21 |
 | top setup, SS / hold | >= 0 | +14.5 ps / +9.3 ps at FF, both modes | sign-off, r19 |
 | top supply, routing, DRC, LVS | clean | routing, LVS and DRC pass (deck on 292 of 1,458 windows, as the command samples); equivalence, gate simulation, crossings and structure pass | sign-off, r19 |
 | top slew, clock slew | <= 320 ps, <= 60 ps at TT | 10 pins over at SS (worst 328.8 ps), 31 at FF (331.6 ps); clocks pass (53.2 ps), port skew 40.7 ps | sign-off, r19 |
@@ -65,13 +67,13 @@ runs/README.rst.
 | top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r19 |
 | flat timing across the levels | >= 0 | func setup -65.9 ps at SS (320 endpoints, the top's write data into the banks); hold +16.5 ps at SS, +3.8 ps at FF; shift passes; parasitics stitched across the partitions' edges | make flat-timing, r19 |
 | bank utilization | 46% | 46.8% (core 179.334 x 123.120 um) | sign-off, r20 |
-| update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r17 |
+| update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r21 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
 | hold buffers per bank (R10) | reported | 929 in the final netlist (533 at the tree) | r20 |
 | SLVT share | <= 28% | bank 13.2%, update 7.2%, top 9.5% of placed cells, routed | check-outline, r13 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r17); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
+| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r21); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
 | bank power (workload) | reported | 24.6 mW | sign-off, r20 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
@@ -105,20 +107,22 @@ Closed:
 
 Open:
 - top (r19): 41 slew pins (10 at SS, 31 at FF, up to 331.6 ps), buffers that
-  drive one fences bit into all four banks over one net; levels, since the
-  partitions' records are OPEN and predate the top's RTL changes
+  drive one fences bit into all four banks over one net; levels, since r19's
+  partitions (r17) gave OPEN; the partitions now pass (bank r20, update r21),
+  on GDS that the r19 top does not hold
 - flat timing (r19): see the row above and runs/r19_top_names.rst; the
-  partition views' setup constraints are written at a 60 ps input transition
-  with a 60 ps max_transition at every data input since 8959c47, which the
-  top has not yet been built on
+  partition views' setup constraints are written at a 100 ps input
+  transition with a 100 ps max_transition at every data input since d061b75,
+  which the top is being built on (r21)
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out); only flat timing sees them
-- r20 (runs/r20_partitions.rst): the top is not yet built on the r20
-  partitions and their new views; the update partition's stepwise Vt restore
-  left its one setup miss as it was
-- update partition: setup -1.8 ps at SS on the read bus's load enable, whose
-  256 registers the tree clocks 63 ps ahead of the port budget's reference
-  (r17, again in r20)
+- r21 (runs/r21_restore_views.rst): the top's rebuild on the r20 bank, the
+  r21 update partition and the 100 ps views has no sign-off run yet; at
+  60 ps the views' max_transition could not be met on the top's global
+  routes, and the repair there took about 3.5 minutes a net
+- the ECO stage's repair_design runs without wire parasitics (EST-0027: no
+  estimated parasitics, wire load models), so it sees only pin loads; the
+  top's r19 slew misses were left by it
 - the top's IR figure has ideal supplies at every M7 pin; the package's bumps
   are not modelled
 - the raw `rst_n`'s path through the ports' ready outputs is listed as a
