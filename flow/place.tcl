@@ -83,13 +83,7 @@ if {[info exists partition_input_buffer]} {
 }
 
 # ELECTRICAL REPAIR
-# Where the level sets place_slew_margin, slew is repaired to that many percent below each limit, since its
-# global routes read slower than placement's estimate and the repair on global routes is slow at the top (r21).
-if {[info exists place_slew_margin]} {
-  repair_design -slew_margin $place_slew_margin
-} else {
-  repair_design
-}
+repair_design
 detailed_placement
 estimate_parasitics -placement
 

@@ -57,9 +57,6 @@ set place_density 0.35
 # Partition data inputs driven from farther than this many um get a buffer at the pin (flow/place.tcl).
 set partition_input_buffer BUFx4_ASAP7_75t_R
 set partition_input_distance 25
-# Percent below the slew limits that placement's repair aims at (flow/place.tcl): on r21's first global routes the
-# bank inputs behind partition input buffers read up to 108 ps against 100, from the long nets into the buffers.
-set place_slew_margin 30
 set scan_enable_port scan_en
 set slvt_limit 0.28
 
