@@ -46,4 +46,5 @@ r20  c628b08  l2p_update  signoff    -0.0018  -0.002  +9.8   0         0    ECO 
 r20  c628b08  l2p_bank    signoff    +0.0069  0       +7.6   0         0    clock window, 24,617 cells, 46.8%, PASS
 r21  68775b8  l2p_update  signoff    +0.0078  0       +9.8   0         0    hold restore mended, 31,915 cells, 50.7%, PASS
 r21  fd7a779  l2p_top     tree       -0.0066  -0.007  +8.1   --        --   1,308 partition input buffers, 100 ps views
+r21  fd7a779  l2p_top     groute     -0.0447  -1.72   -10.6  0         --   before repair; repair stopped (2 min a net)
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

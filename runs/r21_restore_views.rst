@@ -80,9 +80,10 @@ estimate had seen 8. The placement stage now gives each partition data input who
 25 um away a BUFx4 of its own just outside the partition's edge (flow/place.tcl, ``partition_input_buffer``
 in the top's setup; a no-op at the partitions). Two starts stopped on the step itself: global connection skips
 a dont_touch cell, and repair_design stops (RSZ-3006) when it buffers a net that drives a dont_touch cell, so
-the buffers are plain cells. The partitions' placement stages, run again on the new flow/place.tcl in the
-separate build, wrote databases identical byte for byte to their r17 ones (update 6984e2e5..., bank
-6127d8cc...).
+the buffers are plain cells. The partitions' placement stages, run again in the separate build on b114f0a's
+flow/place.tcl (the step's code, which partitions do not run, changed after it), wrote databases identical byte
+for byte to their r17 ones (update 6984e2e5..., bank 6127d8cc...); so did both again on 97b05ec's, in the
+separate build and in this one.
 
 The top from floorplan on fd7a779's flow (01:56 onward, four threads):
 
@@ -100,4 +101,30 @@ On the global routes 22 pins were over their limit (probe on the tree stage's da
 inputs at 100.1 to 108.1 ps; each is driven by a buffer 0.9 to 6.1 um away with the bank pin as its only load
 (a partition input buffer or a repair buffer), so the slew comes from the buffer's own input, at the end of the
 long nets from the spine, and from the pin's load. The repair on global routes again legalised the whole top for
-every one to four cells that it added, about two minutes each.
+every one to four cells that it added, about two minutes each: 16 cells in 35 minutes, and it was stopped.
+A second start (b2f64b1) had placement's repair aim 30% below each slew limit at the top
+(``place_slew_margin``), so that the long nets into the partition input buffers would arrive with less slew:
+placement's repair buffered 438 more nets (637 cells), the tree stage closed at setup -98.7 ps (TNS -7.1 ns,
+against -6.6 ps without the margin; hold +2.4 ps), the global routes read -115.5 ps before repair, and the
+repair on them legalised the whole top five times in ten minutes as before. It was stopped and the margin
+taken out again (97b05ec).
+
+The top has therefore no routed database on the r21 partitions in this run, and no sign-off. What it showed:
+
+* the views' max_transition at the partitions' inputs is a constraint that the top's repair on global routes
+  can meet only net by net, each net costing a legalisation of the whole top and an incremental global route
+  (about two minutes at 30,000 cells); r18's repair of 188 slew misses, with no such limit at a partition's
+  pins, took one legalisation in all;
+* with a buffer at each far-driven partition input, 15 bank inputs remain over 100 ps on the global routes,
+  set by the slew at the buffers' inputs and the pins' load, not by the wire from buffer to pin.
+
+The next build of the top needs either a repair at the global-route stage that buffers the long nets into the
+partition input buffers in one pass (a script, as the partition input buffers are) or views whose setup
+constraints stand for the slews that the top's routes give; the routed top of r19 (r17 partitions) stays the
+last one signed off.
+
+Pictures
+--------
+
+doc/images/l2p_update_route.png is now r21's routed update partition and doc/images/l2p_bank_route.png r20's
+routed bank (scripts/route_image.tcl on each final database).

@@ -13,8 +13,8 @@ ring. `EXTENTS_PER_GROUP` is 4 (runs/r01_epg_choice.rst).
 
 A routed bank: four SRAM macros in the west half (mirrored pairs facing a
 compare column), slot, lookup and engine logic east of them, ports on the east
-edge (run r13). The routed update partition is in
-doc/images/l2p_update_route.png (r13), the routed top in
+edge (run r20). The routed update partition is in
+doc/images/l2p_update_route.png (r21), the routed top in
 doc/images/l2p_top_route.png (r19); the
 placed levels in doc/images/*_place.png.
 
@@ -35,9 +35,10 @@ runs/r21_restore_views.rst) and gives SIGNOFF PASS. The top's last sign-off
 is r19's, on the r17 partitions (a3f06fe; runs/r19_top_names.rst): routed
 with no marker, SIGNOFF FAIL only on eight pending rows that r19 made stale
 (removed; the eight checks pass in a run of their own), open on slew (41
-pins) and levels. The top is being rebuilt in r21 on the r20 bank, the r21
-update partition and views written at a 100 ps input transition, with a
-buffer at each far-driven partition input; it has no sign-off run yet.
+pins) and levels. Its rebuild in r21 on the r20 bank, the r21 update
+partition and views written at a 100 ps input transition was stopped at its
+global route: the repair of slew at the partitions' inputs there legalises the
+whole top for each net (runs/r21_restore_views.rst).
 Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r19
 on a3f06fe's flow with c628b08's ECO stage, r20 on c628b08, r21 on 68775b8),
 recorded in the commits that add runs/r19_top_names.rst,
@@ -113,13 +114,16 @@ Open:
 - flat timing (r19): see the row above and runs/r19_top_names.rst; the
   partition views' setup constraints are written at a 100 ps input
   transition with a 100 ps max_transition at every data input since d061b75,
-  which the top is being built on (r21)
+  which no routed top has yet been built on (r21)
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out); only flat timing sees them
-- r21 (runs/r21_restore_views.rst): the top's rebuild on the r20 bank, the
-  r21 update partition and the 100 ps views has no sign-off run yet; at
-  60 ps the views' max_transition could not be met on the top's global
-  routes, and the repair there took about 3.5 minutes a net
+- r21 (runs/r21_restore_views.rst): the top has no routed database on the
+  r20 bank and r21 update partition. The views' max_transition at the
+  partitions' inputs (100 ps) is met on the top's global routes only net by
+  net, each costing about two minutes; with a buffer at each far-driven
+  partition input (1,308), 15 bank inputs stay over 100 ps there. The next
+  top build needs a one-pass repair of the nets into those buffers, or views
+  whose constraints stand for the routed slews
 - the ECO stage's repair_design runs without wire parasitics (EST-0027: no
   estimated parasitics, wire load models), so it sees only pin loads; the
   top's r19 slew misses were left by it
@@ -133,7 +137,6 @@ Open:
   the statement of work's; CE-1's offer cycle printed, not checked
 - 17 flops of the top with an asynchronous reset are outside the scan chains,
   since no ASAP7 scan flop has one
-- the partitions' pictures in doc/images are r13's
 
 ## Use
 
