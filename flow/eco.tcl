@@ -246,6 +246,15 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$count} break
 }
 
+# PARTITION INPUT DRIVERS
+# repair_design above sees no wires (EST-0027), so the drivers of partition inputs that the extracted wires bring
+# within eco_slew_margin of the views' limit are sized up here (flow/partition_inputs.tcl).
+source flow/partition_inputs.tcl
+if {[info exists partition_input_slew_limit]} {
+  size_partition_input_drivers [expr {$partition_input_slew_limit * (100 - $eco_slew_margin) / 100.0}] \
+    $partition_input_drivers
+}
+
 # Cells that neither changed nor are new are locked while the placer legalises the new and resized ones.
 set locked {}
 foreach inst [$block getInsts] {

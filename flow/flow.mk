@@ -46,13 +46,13 @@ build/%/cts.md5: build/%/3_place.odb flow-inputs-changed
 	$(call stamp,$< $(FLOW_LIB) flow/cts.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/groute.md5: build/%/4_2_cts.odb flow-inputs-changed
-	$(call stamp,$< $(FLOW_LIB) flow/groute.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
+	$(call stamp,$< $(FLOW_LIB) flow/groute.tcl flow/partition_inputs.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/droute.md5: build/%/5_1_groute.odb flow-inputs-changed
 	$(call stamp,$< $(FLOW_LIB) flow/droute.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/eco.md5: build/%/5_2_route.odb flow-inputs-changed
-	$(call stamp,$< $(FLOW_LIB) flow/eco.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
+	$(call stamp,$< $(FLOW_LIB) flow/eco.tcl flow/partition_inputs.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/finish.md5: build/%/5_3_eco.odb flow-inputs-changed
 	$(call stamp,$< $(FLOW_LIB) flow/finish.tcl flow/stream.py flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))

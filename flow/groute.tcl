@@ -15,71 +15,12 @@ report_tns -digits 1 >> $reports/groute_wns.txt
 report_worst_slack -min -digits 1 >> $reports/groute_wns.txt
 
 # PARTITION INPUT DRIVERS
-# The partitions' views limit each input's transition to the one at which their setup constraints were
-# written. repair_design on global routes legalised the whole top for each such pin that it buffered, about two
-# minutes a net (r21), so the buffers that drive these pins are sized up here instead, by the ratio of slew to
-# target, and legalised with the repair below. Bank inputs load up to 38 fF.
-proc partition_input_slews {target} {
-  set over {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set slew [get_property $pin slew_max]
-      if {$slew > $target} {
-        lappend over [list $iterm $slew]
-      }
-    }
-  }
-  return $over
-}
-
-proc size_partition_input_drivers {target strengths} {
-  set resized 0
-  set left {}
-  for {set round 1} {$round <= 3} {incr round} {
-    set left {}
-    foreach item [partition_input_slews $target] {
-      lassign $item iterm slew
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-      if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind strength vt]} {
-        lappend left [list [$iterm getName] $slew $master]
-        continue
-      }
-      set needed [expr {$strength * $slew / $target}]
-      set sizes [lsearch -all -inline $strengths ${kind}x*]
-      set size ""
-      foreach candidate $sizes {
-        regexp {x(\d+)} $candidate -> candidate_strength
-        if {$candidate_strength > $strength} {
-          set size $candidate
-          if {$candidate_strength >= $needed} {
-            break
-          }
-        }
-      }
-      if {$size eq ""} {
-        lappend left [list [$iterm getName] $slew $master]
-        continue
-      }
-      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
-      incr resized
-    }
-    puts "Partition input drivers, round $round: $resized resized, [llength $left] left"
-  }
-  foreach item $left {
-    puts "  not resized: $item"
-  }
-}
-if {[info exists partition_input_slew_target]} {
-  set block [ord::get_db_block]
+# Sized before the repair on global routes and legalised with it (flow/partition_inputs.tcl): repair_design
+# there legalised the whole top for each partition input that it buffered, about two minutes a net (r21).
+source flow/partition_inputs.tcl
+set block [ord::get_db_block]
+if {[info exists partition_input_slew_limit]} {
+  set partition_input_slew_target [expr {$partition_input_slew_limit * (100 - $slew_margin) / 100.0}]
   size_partition_input_drivers $partition_input_slew_target $partition_input_drivers
   # The new masters leave the parasitics marked stale (EST-0104 in repair_design), which a global-route
   # estimate alone does not clear; the routes still stand.
@@ -113,7 +54,7 @@ repair_on_routes
 
 # Drivers that the repair left over the target at partition inputs are sized up once more. The global routes
 # are made again for the reports alone, since the detailed route stage makes its own.
-if {[info exists partition_input_slew_target]} {
+if {[info exists partition_input_slew_limit]} {
   size_partition_input_drivers $partition_input_slew_target $partition_input_drivers
   detailed_placement
   global_route -congestion_iterations 50

@@ -57,9 +57,10 @@ set place_density 0.35
 # Partition data inputs driven from farther than this many um get a buffer at the pin (flow/place.tcl).
 set partition_input_buffer BUFx4_ASAP7_75t_R
 set partition_input_distance 25
-# Partition inputs that read over this many ps on the global routes get a stronger driving buffer
-# (flow/groute.tcl), 20% below the views' 100 ps limit, from these sizes.
-set partition_input_slew_target 80
+# The views' max_transition at every partition data input (flow/levels.mk). Drivers of inputs that read within
+# slew_margin percent of it on the global routes, or within the ECO stage's margin on the extracted wires, are
+# sized up from these cells (flow/partition_inputs.tcl).
+set partition_input_slew_limit 100
 set partition_input_drivers {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11}
 # Setup repair on global routes removed partition input buffers, and a buffer 51 um away then drove a bank
 # input at 152.7 ps (r22 probe), so it keeps every buffer.
