@@ -301,6 +301,25 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# Nets that the detailed route stage left with a marker lose their wires as well (r22: a signal wire on M6
+# against the bank's VSS beside u_bank0/wbus_data[244], two markers from the router's fifth pass to its last).
+set marked 0
+if {![file exists $reports/route_drc.rpt]} {
+  error "ECO: no detailed route report $reports/route_drc.rpt"
+}
+set report [open $reports/route_drc.rpt]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr marked
+  incr rerouted
+}
+close $report
+puts "ECO: $marked nets with a detailed route marker to route again"
 set added [expr {[llength [$block getInsts]] - [dict size $insts_before]}]
 puts "ECO buffers: $added cells added, [dict size $moved] cells moved or resized, $rerouted nets to route again"
 global_route -end_incremental
