@@ -301,8 +301,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-# Nets that the detailed route stage left with a marker lose their wires as well (r22: a signal wire on M6
-# against the bank's VSS beside u_bank0/wbus_data[244], two markers from the router's fifth pass to its last).
+# Nets that the detailed route stage left with a marker lose their wires as well. In r22 a signal wire on M6
+# against the bank's VSS beside u_bank0/wbus_data[244] held two markers from the router's 7th pass to its 47th,
+# and only its 48th and last pass cleared them.
 set marked 0
 if {![file exists $reports/route_drc.rpt]} {
   error "ECO: no detailed route report $reports/route_drc.rpt"
