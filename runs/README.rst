@@ -47,4 +47,6 @@ r20  c628b08  l2p_bank    signoff    +0.0069  0       +7.6   0         0    cloc
 r21  68775b8  l2p_update  signoff    +0.0078  0       +9.8   0         0    hold restore mended, 31,915 cells, 50.7%, PASS
 r21  fd7a779  l2p_top     tree       -0.0066  -0.007  +8.1   --        --   1,308 partition input buffers, 100 ps views
 r21  fd7a779  l2p_top     groute     -0.0447  -1.72   -10.6  0         --   before repair; repair stopped (2 min a net)
+r22  03d60ab  l2p_top     groute     -0.0497  -1.49   -13.3  0         --   partition input drivers sized, 14 min
+r22  d986ece  l2p_top     final      -0.0099  -0.010  +9.7   0         0    33,926 cells, 71.6%, one scan input path
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -93,3 +93,47 @@ four buffers. It stands in signoff/pending as ``l2p_top:slack``.
 The top's shift simulation (``make scan-shift-l2p_top``) passes through all 24 chains, and ``make
 check-outline-l2p_top`` passes (channels 11.832 to 12.000 um, die 538.65 x 266.49 um at 2.021, pins on their
 edges and in order, SLVT 6.0% of cells). doc/images/l2p_top_route.png is this run's routed top.
+
+Sign-off
+--------
+
+``signoff run signoff/l2p_top.toml --record`` was started on the final database at 08:07 and was stopped by
+the kernel's out-of-memory killer about 35 minutes in, while a local CI run compiled its mutant benches on
+the same machine; it leaves no verdict and no record. Every check but drc was then run again
+(``--only``, 08:46 to 09:22, without ``--record``):
+
+* SIGNOFF FAIL: 26 checks pass, clocks fails, slack is open on its pending row; drc and record were not run;
+* slack: setup -9.856 ps at SS in the functional mode on one of 12,101 endpoints (the scan input above;
+  shift +153.2 ps), hold +7.6 ps at FF (+14.4 ps at SS); 25,490 endpoints timed;
+* clocks: port skew 72.7 ps at SS and 57.1 ps at TT against 55.6 ps on one of 1,455 port registers,
+  ``gc_head_lba[20]``, which hangs on the leaf ``clkbuf_3_7__f_clk_regs`` and sees the clock at 645.9 ps
+  (SS, early) where ``gc_head_lba[19]`` and ``[21]`` see it at 703.3 and 712.5 ps (a probe on the final
+  database); clock skew 106.3 ps, clock-pin slew 55.2 ps at TT;
+* electrical passes: no pin over its slew limit, the partitions' 100 ps inputs included (r19: 41 pins);
+* levels passes: both partitions' records say PASS (r19: OPEN);
+* routing, LVS, equivalence, gate simulation, crossings, structure, grid, IR (0.51%, 3.59 mV) and power
+  (109.3 mW on the workload, 102.8 mW of it the partitions by their own runs) pass.
+
+The port skew and the setup miss stand in signoff/pending (``l2p_top:clocks``, ``l2p_top:slack``).
+
+Flat timing
+-----------
+
+``make flat-timing`` on this run's netlists and parasitics with the r20 bank's and r21 update partition's
+(FLAT_OUT holding links to the three sign-off folders):
+
+==========  ==================================  ==================================================
+mode        SS                                  FF
+==========  ==================================  ==================================================
+func        setup -7.0 ps (47 endpoints, TNS    setup +189.0 ps; hold -1.5 ps on one endpoint
+            -112.8 ps); hold +4.4 ps
+shift       setup +153.2 ps; hold +4.4 ps       setup +345.0 ps; hold -1.5 ps (the same endpoint)
+==========  ==================================  ==================================================
+
+r19's 320 endpoints at -65.9 ps on the write bus are gone. The setup misses run from the top's
+``bank_md_tag`` registers into ``u_bank3``'s ``held_fences`` and ``held_hit``, which the top's own run, on the
+bank's view without its on-chip derates, passes; the hold miss is ``u_bank0/md_rsp_fences[33]`` into
+``u_md_router.upd_md_rsp_fences[33]``, which the top's ECO stage buffered to +10.2 ps on the view. Both stand
+under ``flat-timing`` in signoff/pending.
+
+Also run: ``make four-state`` (FOUR-STATE PASS, 0 failures).

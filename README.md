@@ -15,7 +15,7 @@ A routed bank: four SRAM macros in the west half (mirrored pairs facing a
 compare column), slot, lookup and engine logic east of them, ports on the east
 edge (run r20). The routed update partition is in
 doc/images/l2p_update_route.png (r21), the routed top in
-doc/images/l2p_top_route.png (r19); the
+doc/images/l2p_top_route.png (r22); the
 placed levels in doc/images/*_place.png.
 
 ## Status
@@ -31,18 +31,21 @@ checkout of commit 1b4348a (r13). The bank, rebuilt in r20 with clock leaves
 of 12 sinks within 30 um and a port register clock window (c628b08;
 runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition's ECO
 stage was run again in r21 on the mended hold restore (68775b8;
-runs/r21_restore_views.rst) and gives SIGNOFF PASS. The top's last sign-off
-is r19's, on the r17 partitions (a3f06fe; runs/r19_top_names.rst): routed
-with no marker, SIGNOFF FAIL only on eight pending rows that r19 made stale
-(removed; the eight checks pass in a run of their own), open on slew (41
-pins) and levels. Its rebuild in r21 on the r20 bank, the r21 update
-partition and views written at a 100 ps input transition was stopped at its
-global route: the repair of slew at the partitions' inputs there legalises the
-whole top for each net (runs/r21_restore_views.rst).
+runs/r21_restore_views.rst) and gives SIGNOFF PASS. The top was rebuilt in
+r22 on these two partitions and their views at a 100 ps input transition
+(d986ece; runs/r22_partition_input_drivers.rst): its global-route stage now
+sizes up the drivers of the partitions' inputs, routed with no marker. A
+`signoff run` of every check but drc (drc was left out after a full run was
+stopped by the machine's memory limit) reads setup -9.9 ps at SS on one scan
+input path in the functional mode (pending), hold +7.6 ps at FF, slew, LVS,
+equivalence, gate simulation and routing clean, and fails on the port skew of
+one port register (72.7 ps against 55.6). The top therefore has no sign-off
+on r22, and no full run with `--record`.
 Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r19
-on a3f06fe's flow with c628b08's ECO stage, r20 on c628b08, r21 on 68775b8),
-recorded in the commits that add runs/r19_top_names.rst,
-runs/r20_partitions.rst and runs/r21_restore_views.rst; the run table is
+on a3f06fe's flow with c628b08's ECO stage, r20 on c628b08, r21 on 68775b8,
+r22 on d986ece), recorded in the commits that add runs/r19_top_names.rst,
+runs/r20_partitions.rst, runs/r21_restore_views.rst and
+runs/r22_partition_input_drivers.rst; the run table is
 runs/README.rst.
 
 | target | limit | measured | run, commit |
@@ -60,21 +63,21 @@ runs/README.rst.
 | update setup, SS / hold | >= 0 | +7.8 ps / +9.8 ps at FF | sign-off, r21 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r21 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps, port skew 21.9 ps | sign-off, r21 |
-| top setup, SS / hold | >= 0 | +14.5 ps / +9.3 ps at FF, both modes | sign-off, r19 |
-| top supply, routing, DRC, LVS | clean | routing, LVS and DRC pass (deck on 292 of 1,458 windows, as the command samples); equivalence, gate simulation, crossings and structure pass | sign-off, r19 |
-| top slew, clock slew | <= 320 ps, <= 60 ps at TT | 10 pins over at SS (worst 328.8 ps), 31 at FF (331.6 ps); clocks pass (53.2 ps), port skew 40.7 ps | sign-off, r19 |
-| top power (workload) | reported | 108.4 mW with the partitions' own runs (102.8 mW of it) | sign-off, r19 |
-| top detailed route | no marker | 0 (61 min; ECO stage 54 min, 0 markers) | r19 |
-| top global route overflow (R9) | none | 0 on M2 to M7 (M3 31.7% at most) | r19 |
-| flat timing across the levels | >= 0 | func setup -65.9 ps at SS (320 endpoints, the top's write data into the banks); hold +16.5 ps at SS, +3.8 ps at FF; shift passes; parasitics stitched across the partitions' edges | make flat-timing, r19 |
+| top setup, SS / hold | >= 0 | -9.9 ps (one endpoint, a scan input in the functional mode; shift +153.2 ps) / +7.6 ps at FF | sign-off without drc, r22 |
+| top supply, routing, DRC, LVS | clean | routing, LVS, grid, equivalence, gate simulation, crossings and structure pass (r22); drc not run on r22 (r19: pass, deck on 292 of 1,458 windows, as the command samples) | sign-off without drc, r22 |
+| top slew, clock slew | <= 320 ps, <= 60 ps at TT | slew, capacitance passes; clock pins 55.2 ps; port skew 72.7 ps at SS against 55.6 (one of 1,455 port registers, `gc_head_lba[20]`), fails | sign-off without drc, r22 |
+| top power (workload) | reported | 109.3 mW with the partitions' own runs (102.8 mW of it) | sign-off without drc, r22 |
+| top detailed route | no marker | 0 (76 min, 48 passes; ECO stage 44 min, 0 markers) | r22 |
+| top global route overflow (R9) | none | 0 on M2 to M7 (M3 32.1% at most) | r22 |
+| flat timing across the levels | >= 0 | func setup -7.0 ps at SS (47 endpoints, the top's tag registers into u_bank3's fence registers); func and shift hold +4.4 ps at SS, -1.5 ps at FF (one endpoint); shift setup +153.2 ps at SS; parasitics stitched across the partitions' edges | make flat-timing, r22 |
 | bank utilization | 46% | 46.8% (core 179.334 x 123.120 um) | sign-off, r20 |
 | update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r21 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
 | hold buffers per bank (R10) | reported | 929 in the final netlist (533 at the tree) | r20 |
-| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 9.5% of placed cells, routed | check-outline, r13 |
+| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 6.0% of cells (r22) | check-outline, r13 and r22 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r21); top 0.56% (3.91 mV, VSS, at `u_bank0_clk_driver`; VDD 0.46%), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r19) | sign-off |
+| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r21); top 0.51% (3.59 mV), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r22) | sign-off |
 | bank power (workload) | reported | 24.6 mW | sign-off, r20 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
@@ -107,14 +110,18 @@ Closed:
   to fail on a mutant (r12)
 
 Open:
-- top (r19): 41 slew pins (10 at SS, 31 at FF, up to 331.6 ps), buffers that
-  drive one fences bit into all four banks over one net; levels, since r19's
-  partitions (r17) gave OPEN; the partitions now pass (bank r20, update r21),
-  on GDS that the r19 top does not hold
-- flat timing (r19): see the row above and runs/r19_top_names.rst; the
-  partition views' setup constraints are written at a 100 ps input
-  transition with a 100 ps max_transition at every data input since d061b75,
-  which no routed top has yet been built on (r21)
+- top (r22, runs/r22_partition_input_drivers.rst): setup -9.9 ps at SS on
+  one endpoint, `scan_in[16]` into the update partition's scan input in the
+  functional mode, every cell on it already SLVT (pending); the port skew
+  of `gc_head_lba[20]`, clocked 72.7 ps ahead of the port registers' mean
+  at SS (limit 55.6 ps), on a tree leaf that reaches it 57 ps before its
+  neighbours; drc not run on r22, and no full
+  `signoff run --record` on r22: a full run was stopped by the machine's
+  memory limit while a CI run shared the machine
+- flat timing: see the row above; the partition views' setup constraints
+  are written at a 100 ps input transition with a 100 ps max_transition at
+  every data input since d061b75, and the top's global-route and ECO stages
+  size up the drivers of those inputs (r22)
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out); only flat timing sees them
 - r21 (runs/r21_restore_views.rst): the top has no routed database on the
@@ -126,7 +133,8 @@ Open:
   whose constraints stand for the routed slews
 - the ECO stage's repair_design runs without wire parasitics (EST-0027: no
   estimated parasitics, wire load models), so it sees only pin loads; the
-  top's r19 slew misses were left by it
+  top's r19 slew misses were left by it, and only the partitions' inputs
+  get a check on the extracted wires there (r22)
 - the top's IR figure has ideal supplies at every M7 pin; the package's bumps
   are not modelled
 - the raw `rst_n`'s path through the ports' ready outputs is listed as a
