@@ -49,4 +49,5 @@ r21  fd7a779  l2p_top     tree       -0.0066  -0.007  +8.1   --        --   1,30
 r21  fd7a779  l2p_top     groute     -0.0447  -1.72   -10.6  0         --   before repair; repair stopped (2 min a net)
 r22  03d60ab  l2p_top     groute     -0.0497  -1.49   -13.3  0         --   partition input drivers sized, 14 min
 r22  d986ece  l2p_top     final      -0.0099  -0.010  +9.7   0         0    33,926 cells, 71.6%, one scan input path
+r22  d986ece  l2p_top     signoff    -0.0099  -0.010  +7.6   0         --   no drc, 71.6%, FAIL (port skew, one register)
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================
