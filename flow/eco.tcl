@@ -46,18 +46,48 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "ECO: [dict size $clock_cells] cells drive clock nets and keep their Vt"
 
-set swapped 0
-set originals {}
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin] {
+# Paths into a partition can take a wider margin (eco_partition_setup_margin): its timing view carries none of the
+# partition's own on-chip derates, so flat timing read the top's bank_md_tag registers into u_bank3's held_fences
+# 7.0 ps short at SS where the top's own run passed them (r22).
+set partition_inputs {}
+if {[info exists eco_partition_setup_margin]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  puts "ECO: [llength $partition_inputs] partition inputs take a setup margin of $eco_partition_setup_margin ps"
+}
+
+# The cells of each search are taken before the next one, since a search frees the path ends of the one before.
+proc eco_path_cells {cells path_ends} {
+  foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
       dict set cells [get_full_name $inst] $inst
     }
   }
+  return $cells
+}
+
+proc eco_setup_cells {} {
+  set cells [eco_path_cells {} [find_timing_paths -path_delay max -group_path_count $::eco_paths \
+    -endpoint_path_count 1 -slack_max $::eco_setup_margin]]
+  if {[llength $::partition_inputs]} {
+    set cells [eco_path_cells $cells [find_timing_paths -path_delay max -to $::partition_inputs \
+      -group_path_count $::eco_paths -endpoint_path_count 1 -slack_max $::eco_partition_setup_margin]]
+  }
+  return $cells
+}
+
+set swapped 0
+set originals {}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set cells [eco_setup_cells]
   set changed 0
   dict for {name inst} $cells {
     if {[dict exists $clock_cells $name]} continue
@@ -192,6 +222,21 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
 global_route -congestion_iterations 50
 global_route -start_incremental
+
+# Steps for the level's ports, where its setup asks for them (flow/eco_ports.tcl): buffer pairs on the paths that
+# still fail after the swaps go first, then delay buffers on the clock pins of early port registers, ahead of the
+# hold repair that their later clock may call for.
+source flow/eco_ports.tcl
+if {[info exists eco_buffer_pair_distance]} {
+  eco_remove_buffer_pairs $eco_buffer_pair_margin $eco_paths $eco_buffer_pair_distance
+}
+if {[info exists eco_port_clock_target]} {
+  foreach clock $eco_port_clocks {
+    eco_balance_port_clocks $clock [lindex $corners 0] $eco_port_clock_target $eco_port_clock_cell \
+      $eco_port_clock_buffers $eco_port_skip
+  }
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_buffer_hold_margin -max_buffer_percent $hold_buffer_percent
 
@@ -223,14 +268,34 @@ proc delay_load_pin {pin index} {
 }
 
 set eco_hold_delay_cell BUFx2_ASAP7_75t_R
+# Paths from a partition can take a wider hold margin (eco_partition_hold_margin): flat timing read
+# u_bank0/md_rsp_fences[33] into u_md_router.upd_md_rsp_fences[33] at -1.5 ps at FF where the top's run, on the
+# bank's view, read +10.1 ps (r22).
+set partition_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_cells [get_cells [$inst getName]]
+  }
+}
 set eco_hold_setup_room 60
 set delayed 0
 for {set round 0} {$round < 6} {incr round} {
   set done {}
   set count 0
+  # Each search's paths are taken as lists of pins before the next search, which frees its path ends.
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
     -slack_max $eco_buffer_hold_margin] {
-    foreach pin [lrange [[$path_end path] pins] 1 end-1] {
+    lappend paths [lrange [[$path_end path] pins] 1 end-1]
+  }
+  if {[info exists eco_partition_hold_margin]} {
+    foreach path_end [find_timing_paths -path_delay min -from $partition_cells -group_path_count $eco_paths \
+      -endpoint_path_count 1 -slack_max $eco_partition_hold_margin] {
+      lappend paths [lrange [[$path_end path] pins] 1 end-1]
+    }
+  }
+  foreach path_pins $paths {
+    foreach pin $path_pins {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
       set name [get_full_name $pin]
       if {$name in $done} break

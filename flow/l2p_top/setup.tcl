@@ -101,6 +101,24 @@ set eco_paths 2000
 # Vt swaps take paths within this many ps of failing (flow/eco.tcl).
 set eco_setup_margin 15
 set eco_hold_margin 5
+# Paths into a partition take this margin instead (flow/eco.tcl): in r22 the top's run read bank_md_tag[6] into
+# u_bank3/md_tag[6] at +22.9 ps at SS, and flat timing read the same path into held_fences[149] at -7.0 ps.
+set eco_partition_setup_margin 40
+# Paths from a partition get delay buffers up to this hold margin at FF (flow/eco.tcl): in r22 the top's run read
+# u_bank0/md_rsp_fences[33] into u_md_router at +10.1 ps, and flat timing at -1.5 ps.
+set eco_partition_hold_margin 15
+# On paths within this many ps of failing after the swaps, the second of two buffers at most this many um apart,
+# the first driving only the second, is removed (flow/eco_ports.tcl).
+set eco_buffer_pair_margin 5
+set eco_buffer_pair_distance 5
+# Port registers of these clocks whose clock arrives more than eco_port_clock_target ps before the clock's mean at
+# the slow corner get up to eco_port_clock_buffers delay buffers on their clock pins (flow/eco_ports.tcl).
+# Sign-off's limit is 55.6 ps at every corner; the slow corner has the widest spread.
+set eco_port_clocks {clk}
+set eco_port_clock_target 45
+set eco_port_clock_cell BUFx2_ASAP7_75t_R
+set eco_port_clock_buffers 3
+set eco_port_skip {scan_* rst_n ring_rst_n}
 
 # ROUTING
 # Percent below the slew limit that the global-route repair aims at (flow/groute.tcl).
