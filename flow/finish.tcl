@@ -8,6 +8,25 @@ filler_placement $fill_cells
 connect_supplies
 check_placement
 
+# NAMES
+# A net that shares its name with an instance stops Yosys reading the netlist ("Cannot add cell ... a signal with
+# the same name was already created"): the ECO stage's hold delay buffers and their output nets were both named
+# eco_hold_delay_N, and sign-off's gate simulation of r23's first final database failed on them. Such nets take a
+# _net suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "finish: net $name shares an instance's name, and $new_name is taken"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed that shared an instance's name"
+
 # DATABASE, DEF AND NETLIST
 save_stage 6_final.odb
 write_def $build_dir/6_final.def
