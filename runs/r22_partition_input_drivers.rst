@@ -114,7 +114,17 @@ the same machine; it leaves no verdict and no record. Every check but drc was th
 * routing, LVS, equivalence, gate simulation, crossings, structure, grid, IR (0.51%, 3.59 mV) and power
   (109.3 mW on the workload, 102.8 mW of it the partitions by their own runs) pass.
 
-The port skew and the setup miss stand in signoff/pending (``l2p_top:clocks``, ``l2p_top:slack``).
+The port skew and the setup miss stood in signoff/pending (``l2p_top:clocks``, ``l2p_top:slack``).
+
+The full run, ``signoff run signoff/l2p_top.toml -j 8 --record`` on the same database and those pending rows,
+was made in the next session (10:24 to 12:46, beside r23's ECO stage and part of its sign-off run), alone in
+its folder:
+
+* SIGNOFF OPEN: 27 checks pass; slack and clocks are open on their pending rows (the same figures as above);
+* drc passes its 3 items in 8,504 s: the deck ran on 292 of the die's 1,458 windows, as the command samples
+  them; 116,051 markers lie in the 17 rules that the command does not judge, since stock blocks break them too;
+* levels and goals pass; the record's 23 figures are in runs/signoff.csv (setup -9.856 ps, hold +7.566 ps,
+  109.3 mW).
 
 Flat timing
 -----------
