@@ -50,4 +50,7 @@ r21  fd7a779  l2p_top     groute     -0.0447  -1.72   -10.6  0         --   befo
 r22  03d60ab  l2p_top     groute     -0.0497  -1.49   -13.3  0         --   partition input drivers sized, 14 min
 r22  d986ece  l2p_top     final      -0.0099  -0.010  +9.7   0         0    33,926 cells, 71.6%, one scan input path
 r22  d986ece  l2p_top     signoff    -0.0099  -0.010  +7.6   0         --   no drc, 71.6%, FAIL (port skew, one register)
+r22  9f104eb  l2p_top     signoff    -0.0099  -0.010  +7.6   0         0    full run, drc passes, OPEN (slack, clocks)
+r23  e177610  l2p_top     final      +0.0022  0       +9.2   0         0    ECO on r22 route, 33,928 cells, 71.6%
+r23  e177610  l2p_top     signoff    +0.0022  0       +9.2   0         0    port clock, pair removal, margins, 71.6%, PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

@@ -25,22 +25,22 @@ l2p_top,bench_update_interval_max,32
 l2p_top,bench_workload_cycles,2400
 l2p_top,bench_workload_lookups,4800
 l2p_top,bench_workload_updates,50
-l2p_top,cell_area_um2,4245.89
+l2p_top,cell_area_um2,4245.84
 l2p_top,core_area_um2,143545
 l2p_top,die_area_um2,143545
 l2p_top,excepted_endpoints,1152
 l2p_top,exceptions,8
-l2p_top,hold_slack_ns,0.007566
+l2p_top,hold_slack_ns,0.009202
 l2p_top,lookups_per_cycle,2
 l2p_top,max_delays_ns,1.111
 l2p_top,period_ns,1.111
-l2p_top,power_mw,109.329
-l2p_top,setup_slack_ns,-0.009856
+l2p_top,power_mw,109.366
+l2p_top,setup_slack_ns,0.002232
 l2p_top,synth_cells,14980
 l2p_top,timed_endpoints,25490
 l2p_top,update_cycles_per_group,2
 l2p_top,update_rate_ratio,1.02
-l2p_top,wire_length_um,834164
+l2p_top,wire_length_um,834188
 l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lookup_latency_max,8
 l2p_update,bench_lookups_per_cycle_random,1.76

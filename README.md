@@ -15,13 +15,13 @@ A routed bank: four SRAM macros in the west half (mirrored pairs facing a
 compare column), slot, lookup and engine logic east of them, ports on the east
 edge (run r20). The routed update partition is in
 doc/images/l2p_update_route.png (r21), the routed top in
-doc/images/l2p_top_route.png (r22); the
+doc/images/l2p_top_route.png (r23); the
 placed levels in doc/images/*_place.png.
 
 ## Status
 
-The design is not signed off; of its levels, the bank and the update
-partition give SIGNOFF PASS. The RTL was frozen at commit 15c00b4; three
+Every level gives SIGNOFF PASS: the bank (r20), the update partition (r21)
+and the top (r23). The RTL was frozen at commit 15c00b4; three
 changes followed, each for a reason from a report, all in the top: the update
 partition's engine access through a register of the top's (a82b388, r13), the
 response queues' entry clock gates (5bdcfd5, r17) and the read bus owner
@@ -33,20 +33,25 @@ runs/r20_partitions.rst), gives SIGNOFF PASS. The update partition's ECO
 stage was run again in r21 on the mended hold restore (68775b8;
 runs/r21_restore_views.rst) and gives SIGNOFF PASS. The top was rebuilt in
 r22 on these two partitions and their views at a 100 ps input transition
-(d986ece; runs/r22_partition_input_drivers.rst): its global-route stage now
-sizes up the drivers of the partitions' inputs, routed with no marker. A
-`signoff run` of every check but drc (drc was left out after a full run was
-stopped by the machine's memory limit) reads setup -9.9 ps at SS on one scan
-input path in the functional mode (pending), hold +7.6 ps at FF, slew, LVS,
-equivalence, gate simulation and routing clean, and fails on the port skew of
-one port register (72.7 ps against 55.6). The top therefore has no sign-off
-on r22, and no full run with `--record`.
-Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r19
-on a3f06fe's flow with c628b08's ECO stage, r20 on c628b08, r21 on 68775b8,
-r22 on d986ece), recorded in the commits that add runs/r19_top_names.rst,
-runs/r20_partitions.rst, runs/r21_restore_views.rst and
-runs/r22_partition_input_drivers.rst; the run table is
-runs/README.rst.
+(d986ece; runs/r22_partition_input_drivers.rst), routed with no marker; its
+full `signoff run` gave SIGNOFF OPEN on one scan input's setup (-9.9 ps) and
+one port register's clock (72.7 ps from the mean against 55.6). In r23 the
+top's ECO stage ran again on r22's detailed route (d6169aa, with e177610's
+finish stage; runs/r23_port_eco.rst): it removes one of two adjacent buffers
+on a failing path, puts a delay buffer on the clock of a port register that
+is over 45 ps early, and gives paths into and out of the partitions wider
+setup and hold margins, which the partitions' views, without their on-chip
+derates, do not show. Its full `signoff run --record` gives SIGNOFF PASS with setup +2.2 ps
+at SS, hold +9.2 ps at FF, port skew 39.4 ps and drc clean, and flat timing
+across the levels passes in both modes at both corners. `make signoff` was
+last run end to end in r13; the top's r23 database was made from r22's
+detailed route by the ECO and finish stages alone, not by a rebuild from a
+clean checkout.
+Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r20
+on c628b08, r21 on 68775b8, r22 on d986ece, r23 on e177610), recorded in the
+commits that add runs/r20_partitions.rst, runs/r21_restore_views.rst,
+runs/r22_partition_input_drivers.rst and runs/r23_port_eco.rst; the run table
+is runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -63,21 +68,21 @@ runs/README.rst.
 | update setup, SS / hold | >= 0 | +7.8 ps / +9.8 ps at FF | sign-off, r21 |
 | update DRC, LVS, routing, grid | clean | clean | sign-off, r21 |
 | update slew, clock slew | <= 320 ps, <= 60 ps at TT | passes; clock pins 43.0 ps, port skew 21.9 ps | sign-off, r21 |
-| top setup, SS / hold | >= 0 | -9.9 ps (one endpoint, a scan input in the functional mode; shift +153.2 ps) / +7.6 ps at FF | sign-off without drc, r22 |
-| top supply, routing, DRC, LVS | clean | routing, LVS, grid, equivalence, gate simulation, crossings and structure pass (r22); drc not run on r22 (r19: pass, deck on 292 of 1,458 windows, as the command samples) | sign-off without drc, r22 |
-| top slew, clock slew | <= 320 ps, <= 60 ps at TT | slew, capacitance passes; clock pins 55.2 ps; port skew 72.7 ps at SS against 55.6 (one of 1,455 port registers, `gc_head_lba[20]`), fails | sign-off without drc, r22 |
-| top power (workload) | reported | 109.3 mW with the partitions' own runs (102.8 mW of it) | sign-off without drc, r22 |
-| top detailed route | no marker | 0 (76 min, 48 passes; ECO stage 44 min, 0 markers) | r22 |
+| top setup, SS / hold | >= 0 | +2.2 ps (`scan_in[16]` into the update partition in the functional mode; shift +154.4 ps) / +9.2 ps at FF | sign-off, r23 |
+| top supply, routing, DRC, LVS | clean | DRC 0 (deck on 292 of 1,458 windows, as the command samples), routing, LVS, grid, equivalence, gate simulation, crossings and structure pass | sign-off, r23 |
+| top slew, clock slew | <= 320 ps, <= 60 ps at TT | slew and capacitance pass (partition inputs at most 78.1 ps at TT against 100); clock pins 55.2 ps; port skew 39.4 ps at SS (limit 55.6); clock skew 73.1 ps | sign-off, r23 |
+| top power (workload) | reported | 109.4 mW with the partitions' own runs (102.8 mW of it) | sign-off, r23 |
+| top detailed route | no marker | 0 (r22: 76 min, 48 passes; r23 ECO stage 120 nets again, 4 passes, 0 markers) | r22, r23 |
 | top global route overflow (R9) | none | 0 on M2 to M7 (M3 32.1% at most) | r22 |
-| flat timing across the levels | >= 0 | func setup -7.0 ps at SS (47 endpoints, the top's tag registers into u_bank3's fence registers); func and shift hold +4.4 ps at SS, -1.5 ps at FF (one endpoint); shift setup +153.2 ps at SS; parasitics stitched across the partitions' edges | make flat-timing, r22 |
+| flat timing across the levels | >= 0 | func setup +11.0 ps at SS, hold +3.3 ps at FF; shift setup +154.4 ps at SS, hold +3.3 ps at FF; parasitics stitched across the partitions' edges | make flat-timing, r23 |
 | bank utilization | 46% | 46.8% (core 179.334 x 123.120 um) | sign-off, r20 |
 | update utilization | 50% | 50.7% (core 139.968 x 72.630 um) | sign-off, r21 |
 | SRAM branch lead (R10) | about 60 ps at FF | 66.9 ps at FF, 148.5 ps at SS | r06 |
 | hold buffers per bank (R10) | reported | 929 in the final netlist (533 at the tree) | r20 |
-| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 6.0% of cells (r22) | check-outline, r13 and r22 |
+| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 7.4% of cells (r23) | check-outline, r13 and r23 |
 | partition channels | <= 12 um | 11.83 to 12.00 um | check-outline, r13 |
 | die | near 2:1 | 538.65 x 266.49 um (2.02) | r13 |
-| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r21); top 0.51% (3.59 mV), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r22) | sign-off |
+| static IR drop | 2% partitions, 1% top | bank 0.68% (r20), update 0.19% (r21); top 0.51% (3.60 mV), each partition loaded with its own run's power, fed at the top's M7 pins as ideal supplies (r23) | sign-off |
 | bank power (workload) | reported | 24.6 mW | sign-off, r20 |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
@@ -108,29 +113,27 @@ Closed:
   failing paths (r15)
 - directed tests for the second review's cases (`test=ordering`), each seen
   to fail on a mutant (r12)
+- SIGNOFF PASS at every level in full runs with `--record`: the bank (r20),
+  the update partition (r21) and the top (r23, drc included); flat timing
+  across the levels, the top's scan shift through all 24 chains and its
+  outline check pass on r23
 
 Open:
-- top (r22, runs/r22_partition_input_drivers.rst): setup -9.9 ps at SS on
-  one endpoint, `scan_in[16]` into the update partition's scan input in the
-  functional mode, every cell on it already SLVT (pending); the port skew
-  of `gc_head_lba[20]`, clocked 72.7 ps ahead of the port registers' mean
-  at SS (limit 55.6 ps), on a tree leaf that reaches it 57 ps before its
-  neighbours; drc not run on r22, and no full
-  `signoff run --record` on r22: a full run was stopped by the machine's
-  memory limit while a CI run shared the machine
-- flat timing: see the row above; the partition views' setup constraints
-  are written at a 100 ps input transition with a 100 ps max_transition at
-  every data input since d061b75, and the top's global-route and ECO stages
-  size up the drivers of those inputs (r22)
+- `make signoff` from a clean checkout has not been run since r13; the
+  top's flow setup changed in r22 and r23, so a clean build remakes the top
+  from synthesis and is not yet shown to reproduce r23
 - the partitions' views carry none of the partitions' own on-chip derates
-  (write_timing_model leaves them out); only flat timing sees them
-- r21 (runs/r21_restore_views.rst): the top has no routed database on the
-  r20 bank and r21 update partition. The views' max_transition at the
-  partitions' inputs (100 ps) is met on the top's global routes only net by
-  net, each costing about two minutes; with a buffer at each far-driven
-  partition input (1,308), 15 bank inputs stay over 100 ps there. The next
-  top build needs a one-pass repair of the nets into those buffers, or views
-  whose constraints stand for the routed slews
+  (write_timing_model leaves them out), so the top's run reads paths into
+  and out of them more kindly than flat timing: r22 passed on the top's
+  views where flat timing read -7.0 ps of setup and -1.5 ps of hold. The
+  top's ECO stage stands in with 40 ps of setup margin on paths into the
+  partitions and 15 ps of hold margin on paths out of them (r23: flat timing
+  +11.0 ps setup at SS, +3.3 ps hold at FF); the margins are set by hand
+  from r22's figures, not derived from the views
+- the top's setup margin is thin: +2.2 ps at SS on `scan_in[16]` into the
+  update partition's scan input in the functional mode, whose port lies in
+  the channel west of the update partition while the partition's scan input
+  is at its north-east corner (the floorplan's south pin groups)
 - the ECO stage's repair_design runs without wire parasitics (EST-0027: no
   estimated parasitics, wire load models), so it sees only pin loads; the
   top's r19 slew misses were left by it, and only the partitions' inputs
