@@ -116,3 +116,14 @@ With the r20 bank and the r21 update partition, every level now gives SIGNOFF PA
 
 Also run on this database: ``make scan-shift-l2p_top`` (SCAN SHIFT PASS through all 24 chains) and ``make
 check-outline-l2p_top`` (PASS; SLVT 7.4% of cells, 2,252 of 30,438, against 6.0% in r22).
+
+Partitions on this flow
+-----------------------
+
+The bank's and the update partition's ECO stages were run again on c37a3d4's flow (flow/eco.tcl and
+flow/eco_ports.tcl as in d6169aa), in a separate build, on r20's and r21's detailed routes (14:35 to
+15:12, eight threads each, side by side). Both wrote databases identical byte for byte to r20's and r21's
+(bank 88b81de5..., update f26073f3...): the new steps run only where the top's setup asks for them, and
+taking each search's pins before the next search changed nothing there. The finish stage's renaming was
+not run on the partitions; their netlists pass sign-off's gate simulation, so no net there shares an
+instance's name.
