@@ -77,9 +77,14 @@ signoff:
 
 signoff-levels: $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .verdict,$(LEVELS)))
 
+# Cores for each level's run: the partitions' runs go beside the top's flow (eight threads), and the top's run,
+# whose drc is most of it, goes alone (its drc took 8,504 s on eight cores in r22 and 4,410 s on twelve in r23).
+SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_l2p_top ?= 12
+
 $(SIGNOFF_DIR)/%.verdict: build/%/6_final.gds
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$*.log > $@
 	@cat $@
 
