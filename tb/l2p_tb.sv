@@ -882,6 +882,9 @@ module l2p_tb;
       record = next_update();
       if (record != null) begin
         update_offer = record;
+        if (record.offered < 0) begin
+          record.offered = cycle + 1;                       // sampled at the next edge
+        end
         upd_req_valid <= 1'b1;
         upd_req_data <= record.request;
         refresh_pending(record.segment, 1'b1);
@@ -1888,8 +1891,13 @@ module l2p_tb;
     if (second.status != ST_OK) begin
       fail($sformatf("refill after update: second update expected %0d", second.status));
     end
-    $display("refill after update, bank %0d slot %0d: last beat cycle %0d, second update accepted cycle %0d", bank,
-             slot, job.last_cycle, second.accepted);
+    $display("refill after update, bank %0d slot %0d: last beat cycle %0d, second update offered cycle %0d, accepted cycle %0d",
+             bank, slot, job.last_cycle, second.offered, second.accepted);
+    // The case needs the update offered in the first cycle after the last beat; a later offer no longer tests it.
+    if (second.offered != job.last_cycle + 1) begin
+      fail($sformatf("refill after update: second update offered in cycle %0d, not in the cycle after the last beat (%0d)",
+                     second.offered, job.last_cycle));
+    end
 
     host_queue.push_back(first_lba);
     gc_queue.push_back(first_lba);

@@ -53,6 +53,7 @@ package l2p_tb_types_pkg;
   class update_record_c;
     upd_req_t request;
     logic [SEGMENT_W-1:0] segment;
+    longint offered = -1;                               // first cycle in which upd_req_valid carried it
     longint accepted;
     longint answered = -1;
     bit pre_cached;

@@ -113,6 +113,10 @@ Closed:
   failing paths (r15)
 - directed tests for the second review's cases (`test=ordering`), each seen
   to fail on a mutant (r12)
+- `test=fill_edges` fails when its update after a refill (the slot model's
+  first counterexample) is not offered in the cycle after the refill's last
+  beat; a copy of the bench that offers it three cycles later failed on all
+  four banks
 - SIGNOFF PASS at every level in full runs with `--record`: the bank (r20),
   the update partition (r21) and the top (r23, drc included); flat timing
   across the levels, the top's scan shift through all 24 chains and its
@@ -145,7 +149,7 @@ Open:
   the cycle-based bench never moves `rst_n` off a clock edge
 - five surviving mutants that no port shows (r05); the update partition's
   cells (24,000 against 21,000); the locked limits' planned cell counts, twice
-  the statement of work's; CE-1's offer cycle printed, not checked
+  the statement of work's
 - 17 flops of the top with an asynchronous reset are outside the scan chains,
   since no ASAP7 scan flop has one
 
