@@ -53,4 +53,6 @@ r22  d986ece  l2p_top     signoff    -0.0099  -0.010  +7.6   0         --   no d
 r22  9f104eb  l2p_top     signoff    -0.0099  -0.010  +7.6   0         0    full run, drc passes, OPEN (slack, clocks)
 r23  e177610  l2p_top     final      +0.0022  0       +9.2   0         0    ECO on r22 route, 33,928 cells, 71.6%
 r23  e177610  l2p_top     signoff    +0.0022  0       +9.2   0         0    port clock, pair removal, margins, 71.6%, PASS
+r24  5190062  l2p_bank    signoff    +0.0069  0       +7.6   0         0    make signoff, clean checkout, r20's layout, PASS
+r24  5190062  l2p_update  signoff    +0.0078  0       +9.8   0         0    make signoff, clean checkout, r21's layout, PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  ==============================

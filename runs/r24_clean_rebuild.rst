@@ -1,0 +1,73 @@
+r24: make signoff from a clean checkout
+=======================================
+
+``make -j3 signoff`` in a fresh clone of commit 5190062 (the flow of r20, r21 and r23; 5190062 only gives each
+level's sign-off run its cores), with ``build`` a link to an empty folder, from 15:31. Every stage ran from
+the committed files: synthesis, floorplan, placement, tree, global and detailed route, the ECO and finish
+stages, GDS, the partitions' views one corner a session, then ``signoff run`` at each level (partitions
+first, four cores each, beside the top's flow) and the own checks.
+
+Each stage's output was compared with the build of r20 (bank), r21 (update partition) and r22/r23 (top): by
+md5, and where the database bytes differ, by the DEF that ``write_def`` gives of each (placement and wiring);
+SPEF files by their lines but the ``*DATE`` line; GDS files record by record but the time stamps of their
+library and structure headers.
+
+Partitions
+----------
+
+Synthesis to GDS took 15:31 to 18:07 (bank) and to 18:02 (update partition), eight threads each, side by side.
+
+==========  ==========================================================================================
+level       against the signed-off build
+==========  ==========================================================================================
+l2p_bank    every stage's database identical byte for byte to r20's, from synthesis to ``6_final.odb``
+            (``5_3_eco.odb`` 88b81de5...); netlist identical; SPEF identical but its date; GDS identical
+            but its time stamps
+l2p_update  synthesis, floorplan, placement and the tree's first step identical byte for byte; from the
+            tree stage on the database bytes differ, but the DEF of the tree, global-route, detailed-route
+            and final databases is identical to r21's; netlist identical; SPEF identical but its date; GDS
+            identical but its time stamps
+views       the LEF and the slow, typical and fast Liberty views of both partitions identical to those that
+            r22 and r23 read
+==========  ==========================================================================================
+
+``signoff run`` (``-j 4``, no ``--record``; the run's record check compares its figures with
+runs/signoff.csv):
+
+==========  ============================  ============================================================
+level       time                          verdict
+==========  ============================  ============================================================
+l2p_bank    18:07 to 19:07 (drc 3,198 s)  SIGNOFF PASS, 27 passed; record 21 of 21 items passed (setup
+                                          +6.851 ps at SS, hold +7.584 ps at FF, power 24.63 mW, as r20)
+l2p_update  18:02 to 19:00 (drc 2,947 s)  SIGNOFF PASS, 26 passed; record 21 of 21 items passed (setup
+                                          +7.804 ps, hold +9.759 ps, power 4.32 mW, as r21)
+==========  ============================  ============================================================
+
+The lock check was not applicable in the clone ("there is no ../shared/lock, so nothing was compared"); it
+passes in the project's own checkout. The antenna check is not applicable on this kit ("the kit has no
+antenna rules"); the flow's check_antennas found 0 net and 0 pin violations at both levels.
+
+Top
+---
+
+Synthesis, floorplan, placement and the tree's first step (``4_1_tree.odb``) were identical byte for byte to
+the databases under r22. The tree stage's database was not: two clock delay buffers, ``delaybuf_85_clk`` and
+``delaybuf_86_clk``, stand mirrored (FN and FS where r22 has N and S), at the same places, and the
+global-route stage's repair then took other steps (33,858 components against 33,872). r22's tree-stage
+database came from a probe on r21's flow (runs/r22_partition_input_drivers.rst) whose tree stage had the same
+inputs but for setup lines that the tree does not read; what flips the two buffers was not found. From global
+route on the top is therefore a new layout, not r22's.
+
+Global route (18:23 to 18:35): no overflow on any layer (M2 21.9%, M3 32.2%, M4 27.5%, M5 16.4%, M6 15.3%,
+M7 3.2%); the partition-input step resized 136 drivers and left one input over its 80 ps aim
+(``u_bank0/wbus_data[84]``, 81.3 ps, under the views' 100 ps limit); the setup repair took 89 failing endpoints
+(WNS -44.7 ps) to one (``u_bank1/wbus_data[194]``, -0.19 ps; r22: 91 endpoints, -44.2 ps, to none, +0.17 ps), and
+308 hold buffers (r22: 316). Detailed routing started at 18:45 with 12,894 markers after its first pass, then
+1,367 and 785 (r22: 13,518, 1,436, 833).
+
+Detailed routing ended at 19:50 (65 minutes, peak 19.1 GB) with 0 markers after 48 passes (12,894, 1,367, 785,
+19, 4 and 4, then 2 from the 7th pass to the 47th, as in r22). The ECO stage then made 1,723 Vt swaps
+(r23: 1,617), none undone for hold, removed no buffer pair (r23: one), gave the same port register
+(``gc_head_lba[20]``, clock at 682.4 ps against a mean of 756.8 ps at SS) one delay buffer, added 62 cells and
+routed 121 nets again. Its routing, the finish stage, the top's sign-off run and the own checks were still
+running when this record was written (20:05); their results are not in this record.

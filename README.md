@@ -43,15 +43,21 @@ is over 45 ps early, and gives paths into and out of the partitions wider
 setup and hold margins, which the partitions' views, without their on-chip
 derates, do not show. Its full `signoff run --record` gives SIGNOFF PASS with setup +2.2 ps
 at SS, hold +9.2 ps at FF, port skew 39.4 ps and drc clean, and flat timing
-across the levels passes in both modes at both corners. `make signoff` was
-last run end to end in r13; the top's r23 database was made from r22's
-detailed route by the ECO and finish stages alone, not by a rebuild from a
-clean checkout.
+across the levels passes in both modes at both corners. In r24 `make signoff`
+ran from a clean checkout of 5190062 (runs/r24_clean_rebuild.rst): the bank
+came out byte for byte as r20's, the update partition with r21's placement,
+wiring, netlist, parasitics and GDS, their views as those that r22 and r23
+read, and both give SIGNOFF PASS again with the figures of r20 and r21. The
+top's tree stage placed two clock delay buffers mirrored against r22's, so
+from global route on the rebuilt top is a new layout, not r22's; its rebuild
+had not finished at this commit (see Open). The r23 database was made from
+r22's detailed route by the ECO and finish stages alone.
 Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r20
-on c628b08, r21 on 68775b8, r22 on d986ece, r23 on e177610), recorded in the
-commits that add runs/r20_partitions.rst, runs/r21_restore_views.rst,
-runs/r22_partition_input_drivers.rst and runs/r23_port_eco.rst; the run table
-is runs/README.rst.
+on c628b08, r21 on 68775b8, r22 on d986ece, r23 on e177610, r24 on 5190062),
+recorded in the commits that add runs/r20_partitions.rst,
+runs/r21_restore_views.rst, runs/r22_partition_input_drivers.rst,
+runs/r23_port_eco.rst and runs/r24_clean_rebuild.rst; the run table is
+runs/README.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -100,7 +106,8 @@ Closed:
   (`make flat-timing`), outline and floorplan targets (`make
   check-outline-LEVEL`), each seen to fail on a bad input
 - `make signoff` end to end from a clean checkout (r13): every level routed to
-  GDS, a full `signoff run` at each, the own checks run
+  GDS, a full `signoff run` at each, the own checks run; in r24 (5190062) the
+  partitions again, each as signed off in r20 and r21 and SIGNOFF PASS
 - the top's supply joined to every partition, its pins clear of the supply,
   its crossings listed (r13)
 - both partitions rebuilt from synthesis with the ECO stage's buffer step
@@ -123,9 +130,14 @@ Closed:
   outline check pass on r23
 
 Open:
-- `make signoff` from a clean checkout has not been run since r13; the
-  top's flow setup changed in r22 and r23, so a clean build remakes the top
-  from synthesis and is not yet shown to reproduce r23
+- `make signoff` from a clean checkout (r24) has rebuilt and signed off both
+  partitions, identical to r20 and r21, but the top's rebuild does not repeat
+  r22's layout: its tree stage mirrors two clock delay buffers
+  (`delaybuf_85_clk`, `delaybuf_86_clk`) on the same inputs, for a cause not
+  found, and the global-route repair then differs (setup -0.2 ps on one
+  endpoint after it, r22 +0.2 ps). The rebuilt top had reached detailed
+  routing at this commit; whether it signs off is not yet shown, so the
+  signed-off top (r23) is not shown to come from a clean build
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out), so the top's run reads paths into
   and out of them more kindly than flat timing: r22 passed on the top's
