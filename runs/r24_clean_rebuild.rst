@@ -70,4 +70,4 @@ Detailed routing ended at 19:50 (65 minutes, peak 19.1 GB) with 0 markers after 
 (r23: 1,617), none undone for hold, removed no buffer pair (r23: one), gave the same port register
 (``gc_head_lba[20]``, clock at 682.4 ps against a mean of 756.8 ps at SS) one delay buffer, added 62 cells and
 routed 121 nets again. Its routing, the finish stage, the top's sign-off run and the own checks were still
-running when this record was written (20:05); their results are not in this record.
+running when this record was written (20:00); their results are not in this record.
