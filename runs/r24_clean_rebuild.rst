@@ -55,8 +55,15 @@ the databases under r22. The tree stage's database was not: two clock delay buff
 ``delaybuf_86_clk``, stand mirrored (FN and FS where r22 has N and S), at the same places, and the
 global-route stage's repair then took other steps (33,858 components against 33,872). r22's tree-stage
 database came from a probe on r21's flow (runs/r22_partition_input_drivers.rst) whose tree stage had the same
-inputs but for setup lines that the tree does not read; what flips the two buffers was not found. From global
-route on the top is therefore a new layout, not r22's.
+inputs but for setup lines that the tree does not read. The stage was then run once more (20:03 to 20:10) in a
+second clone of 5190062 on the clean run's ``3_place.odb`` and views: it wrote r22's database byte for byte
+(bb2cc5a3...), and its log is identical line for line to the clean run's, which wrote the mirrored buffers. So
+the tree stage is not repeatable on this top: on the same inputs, at the same thread count, it gives one of two
+databases, and nothing in the log tells which. The stage ends with ``detailed_placement`` and
+``optimize_mirroring``, which choose a cell's orientation; which of them flips the two buffers was not found.
+The global-route stage, run in that clone on r22's tree database (20:10 to 20:24), wrote r22's global-route
+database byte for byte (f836819e...). From global route on the clean run's top is therefore a new layout, not
+r22's.
 
 Global route (18:23 to 18:35): no overflow on any layer (M2 21.9%, M3 32.2%, M4 27.5%, M5 16.4%, M6 15.3%,
 M7 3.2%); the partition-input step resized 136 drivers and left one input over its 80 ps aim

@@ -133,9 +133,11 @@ Open:
 - `make signoff` from a clean checkout (r24) has rebuilt and signed off both
   partitions, identical to r20 and r21, but the top's rebuild does not repeat
   r22's layout: its tree stage mirrors two clock delay buffers
-  (`delaybuf_85_clk`, `delaybuf_86_clk`) on the same inputs, for a cause not
-  found, and the global-route repair then differs (setup -0.2 ps on one
-  endpoint after it, r22 +0.2 ps). The rebuilt top had reached detailed
+  (`delaybuf_85_clk`, `delaybuf_86_clk`) on the same inputs, and the
+  global-route repair then differs (setup -0.2 ps on one endpoint after it,
+  r22 +0.2 ps). Run again on the same placement, the tree stage wrote r22's
+  database byte for byte with the same log, and global route from it r22's:
+  the tree stage is not repeatable on the top, for a cause not found. The rebuilt top had reached detailed
   routing at this commit; whether it signs off is not yet shown, so the
   signed-off top (r23) is not shown to come from a clean build
 - the partitions' views carry none of the partitions' own on-chip derates
