@@ -76,5 +76,22 @@ Detailed routing ended at 19:50 (65 minutes, peak 19.1 GB) with 0 markers after 
 19, 4 and 4, then 2 from the 7th pass to the 47th, as in r22). The ECO stage then made 1,723 Vt swaps
 (r23: 1,617), none undone for hold, removed no buffer pair (r23: one), gave the same port register
 (``gc_head_lba[20]``, clock at 682.4 ps against a mean of 756.8 ps at SS) one delay buffer, added 62 cells and
-routed 121 nets again. Its routing, the finish stage, the top's sign-off run and the own checks were still
-running when this record was written (20:00); their results are not in this record.
+routed 121 nets again. Its detailed route stopped in the first pass on DRT-1231 (``u_gc_port.u_queue.g_entry[9].entry_data[20]``'s D
+pin has no access point); the stage's retry took the wires off that pin's net and routed again: 871, 267, 1,136,
+527, 517, 262 markers, then 260 in each pass to the 64th and last (20:02 to 21:03, beside the second clone's
+detailed route). The stage does not check the router's count, so the finish stage went on: flow report setup
++9.8 ps at SS, hold +9.9 ps at FF (r23: +2.2 and +9.2), 33,915 cells (4,950 hold buffers), utilization 71.6%.
+
+The 260 markers (reports/eco_route_drc.rpt) are metal spacing on M1 to M3 (245), shorts (10), eolKeepOut (3) and cut
+spacing on V3 (2). 215 of them pair a clock net with VDD or VSS, most on the root nets of gated clocks
+(``clknet_0_*`` of the host and GC port queues' entry clocks, ``u_fill.beat_clk``, ``ring_clk``), 124 nets besides the supplies
+in all, in the spine between x 180 and 320 um and y 60 and 180 um; r23's ECO route on r22's layout ended
+with 0 markers. So ``make signoff`` from a clean checkout of 5190062 does not rebuild a top that signs off:
+the top's sign-off run on this database had started at 21:06 and was still running when this record was
+written (21:15); its verdict is not in this record, and with 260 routing markers it cannot pass.
+
+Two weaknesses of the flow follow, both open:
+
+* the tree stage is not repeatable on the top (above), so a clean build lands on one of two layouts;
+* the ECO stage saves its database whatever the router leaves; it should fail, or route the marked nets again,
+  when markers remain.

@@ -49,8 +49,9 @@ came out byte for byte as r20's, the update partition with r21's placement,
 wiring, netlist, parasitics and GDS, their views as those that r22 and r23
 read, and both give SIGNOFF PASS again with the figures of r20 and r21. The
 top's tree stage placed two clock delay buffers mirrored against r22's, so
-from global route on the rebuilt top is a new layout, not r22's; its rebuild
-had not finished at this commit (see Open). The r23 database was made from
+from global route on the rebuilt top is a new layout, not r22's, and its ECO
+stage's route ended with 260 markers (clock nets against the supply rails in
+the spine), so the clean build's top cannot sign off (see Open). The r23 database was made from
 r22's detailed route by the ECO and finish stages alone.
 Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r20
 on c628b08, r21 on 68775b8, r22 on d986ece, r23 on e177610, r24 on 5190062),
@@ -137,9 +138,14 @@ Open:
   global-route repair then differs (setup -0.2 ps on one endpoint after it,
   r22 +0.2 ps). Run again on the same placement, the tree stage wrote r22's
   database byte for byte with the same log, and global route from it r22's:
-  the tree stage is not repeatable on the top, for a cause not found. The rebuilt top had reached detailed
-  routing at this commit; whether it signs off is not yet shown, so the
-  signed-off top (r23) is not shown to come from a clean build
+  the tree stage is not repeatable on the top, for a cause not found. On the
+  clean build's layout the ECO stage's route, after its retry on a pin
+  without access point (DRT-1231), ended with 260 markers, mostly gated-clock
+  root nets against VDD and VSS on M1 and M2, and the stage saved the
+  database anyway (flow report setup +9.8 ps, hold +9.9 ps). So `make
+  signoff` from a clean checkout does not yet give a top that signs off; the
+  signed-off top (r23) comes from r22's layout. The ECO stage should fail, or
+  route the marked nets again, when markers remain
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out), so the top's run reads paths into
   and out of them more kindly than flat timing: r22 passed on the top's
