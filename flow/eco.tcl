@@ -427,4 +427,15 @@ for {set attempt 0} {1} {incr attempt} {
 }
 check_antennas
 
+# The stage fails when the router leaves markers, and keeps that database under a name of its own to be looked at.
+# In r24 the route after the retry above stayed at 260 markers from its 7th pass to its 64th and last (gated-clock
+# root nets against the supply rails), and the stage saved it as its result.
+source flow/route_markers.tcl
+set markers [route_markers $reports/eco_route_drc.rpt]
+puts "ECO detailed route: $markers markers"
+if {$markers > 0} {
+  save_stage 5_3_eco_markers.odb
+  error "ECO detailed route left $markers markers ($reports/eco_route_drc.rpt); the database is in 5_3_eco_markers.odb"
+}
+
 save_stage 5_3_eco.odb

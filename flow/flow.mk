@@ -52,7 +52,7 @@ build/%/droute.md5: build/%/5_1_groute.odb flow-inputs-changed
 	$(call stamp,$< $(FLOW_LIB) flow/droute.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/eco.md5: build/%/5_2_route.odb flow-inputs-changed
-	$(call stamp,$< $(FLOW_LIB) flow/eco.tcl flow/eco_ports.tcl flow/partition_inputs.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
+	$(call stamp,$< $(FLOW_LIB) flow/eco.tcl flow/eco_ports.tcl flow/route_markers.tcl flow/partition_inputs.tcl flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))
 
 build/%/finish.md5: build/%/5_3_eco.odb flow-inputs-changed
 	$(call stamp,$< $(FLOW_LIB) flow/finish.tcl flow/stream.py flow/$*/setup.tcl $($*_VIEWS) $(wildcard constraints/*.sdc constraints/$*/*))

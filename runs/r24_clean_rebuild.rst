@@ -93,5 +93,7 @@ written (21:15); its verdict is not in this record, and with 260 routing markers
 Two weaknesses of the flow follow, both open:
 
 * the tree stage is not repeatable on the top (above), so a clean build lands on one of two layouts;
-* the ECO stage saves its database whatever the router leaves; it should fail, or route the marked nets again,
-  when markers remain.
+* the ECO stage saved its database whatever the router left. It now fails when markers remain and keeps that
+  database as ``5_3_eco_markers.odb`` (flow/route_markers.tcl counts the markers in the router's report: 260 in
+  this run's, 0 in r20's and r23's, and a missing report is an error; the stage's failure itself has not been
+  run). Routing the marked nets again before failing is not built.

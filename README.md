@@ -144,8 +144,11 @@ Open:
   root nets against VDD and VSS on M1 and M2, and the stage saved the
   database anyway (flow report setup +9.8 ps, hold +9.9 ps). So `make
   signoff` from a clean checkout does not yet give a top that signs off; the
-  signed-off top (r23) comes from r22's layout. The ECO stage should fail, or
-  route the marked nets again, when markers remain
+  signed-off top (r23) comes from r22's layout. The ECO stage now fails when the
+  router leaves markers (flow/route_markers.tcl; its count read 260 on r24's
+  report and 0 on r20's and r23's, and a missing report is an error; the
+  stage's failure itself has not been run), keeping that database as
+  `5_3_eco_markers.odb`; routing the marked nets again is not built
 - the partitions' views carry none of the partitions' own on-chip derates
   (write_timing_model leaves them out), so the top's run reads paths into
   and out of them more kindly than flat timing: r22 passed on the top's
