@@ -87,8 +87,13 @@ spacing on V3 (2). 215 of them pair a clock net with VDD or VSS, most on the roo
 (``clknet_0_*`` of the host and GC port queues' entry clocks, ``u_fill.beat_clk``, ``ring_clk``), 124 nets besides the supplies
 in all, in the spine between x 180 and 320 um and y 60 and 180 um; r23's ECO route on r22's layout ended
 with 0 markers. So ``make signoff`` from a clean checkout of 5190062 does not rebuild a top that signs off:
-the top's sign-off run on this database had started at 21:06 and was still running when this record was
-written (21:15); its verdict is not in this record, and with 260 routing markers it cannot pass.
+the top's sign-off run on this database started at 21:06 and was killed by the kernel's out-of-memory killer
+at 21:21, once it had passed size, structure, design, crossings, equivalence, placement, parasitics,
+electrical, corners, slack (its timing reports: setup +9.8 ps at SS in the functional mode, +143.0 ps in
+shift, hold +10.1 ps at FF), bench and rtl: a local CI run compiled its mutant benches beside it (that CI run
+passed). ``make signoff`` took the last line of the broken log as the top's verdict and went on to the own
+checks. The run was started again alone at 21:36 (``--out build/signoff/l2p_top_rerun``); its verdict is not in
+this record, and with 260 routing markers it cannot pass.
 
 Two weaknesses of the flow follow, both open:
 
