@@ -95,6 +95,19 @@ passed). ``make signoff`` took the last line of the broken log as the top's verd
 checks. The run was started again alone at 21:36 (``--out build/signoff/l2p_top_rerun``); its verdict is not in
 this record, and with 260 routing markers it cannot pass.
 
+Own checks and the end of the run
+---------------------------------
+
+``make signoff`` ended at 21:37 (``real 366m22s``) with its recipe's Error 1, from the top's broken verdict; every own
+check passed on the clean build:
+
+* scan shift at every level: SCAN SHIFT PASS (3 of 3);
+* four-state simulation of the top: FOUR-STATE PASS, no control output unknown after reset;
+* outline at every level: PASS (SLVT 6.0% at the update partition, 7.6% at the top, 2,317 of 30,425 cells);
+* flat timing across the levels (this build's top with the partitions' final netlists and parasitics): func
+  setup +9.5 ps at SS, hold +13.7 ps at SS and +4.7 ps at FF; shift setup +143.0 ps at SS, hold +4.7 ps at
+  FF; all pass.
+
 Two weaknesses of the flow follow, both open:
 
 * the tree stage is not repeatable on the top (above), so a clean build lands on one of two layouts;
