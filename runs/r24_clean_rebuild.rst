@@ -86,14 +86,24 @@ The 260 markers (reports/eco_route_drc.rpt) are metal spacing on M1 to M3 (245),
 spacing on V3 (2). 215 of them pair a clock net with VDD or VSS, most on the root nets of gated clocks
 (``clknet_0_*`` of the host and GC port queues' entry clocks, ``u_fill.beat_clk``, ``ring_clk``), 124 nets besides the supplies
 in all, in the spine between x 180 and 320 um and y 60 and 180 um; r23's ECO route on r22's layout ended
-with 0 markers. So ``make signoff`` from a clean checkout of 5190062 does not rebuild a top that signs off:
+with 0 markers. So ``make signoff`` from a clean checkout of 5190062 does not rebuild a clean top:
 the top's sign-off run on this database started at 21:06 and was killed by the kernel's out-of-memory killer
 at 21:21, once it had passed size, structure, design, crossings, equivalence, placement, parasitics,
 electrical, corners, slack (its timing reports: setup +9.8 ps at SS in the functional mode, +143.0 ps in
 shift, hold +10.1 ps at FF), bench and rtl: a local CI run compiled its mutant benches beside it (that CI run
 passed). ``make signoff`` took the last line of the broken log as the top's verdict and went on to the own
-checks. The run was started again alone at 21:36 (``--out build/signoff/l2p_top_rerun``); its verdict is not in
-this record, and with 260 routing markers it cannot pass.
+checks. The run was started again alone at 21:36 (``--out build/signoff/l2p_top_rerun``, ``-j 12``) and ended at
+22:55 with SIGNOFF PASS, 29 passed: setup +9.8 ps at SS, hold +10.1 ps at FF, power 109.4 mW, drc 3 of 3 items
+(4,406 s, the deck on 292 of the die's 1,458 windows), routing 6 of 6 (its tiles 17 and 21 redone, 0
+violations; "nets with a non-default rule were held to the LEF's spacing, not to that rule's"), LVS 7 of 7,
+record 25 of 25 against r23's figures.
+
+This verdict does not make the layout clean. The router's own report still lists 260 markers, among them 10
+shorts between signal nets (for example ``net22259`` against ``net24548`` on M4 at 258.2, 100.3 um) and 245
+spacing markers, most of them clock nets under their double-spacing rule against the rails, which the command
+holds only to the LEF's spacing. Its routing check redid two tiles and its drc deck 292 windows, and neither
+reached these places; its LVS passed. Whether the 10 shorts are real in the GDS was not checked. The top of
+r24 is therefore not taken as signed off, and the ECO stage now fails on such a route (f0dfd25).
 
 Own checks and the end of the run
 ---------------------------------

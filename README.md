@@ -51,7 +51,8 @@ read, and both give SIGNOFF PASS again with the figures of r20 and r21. The
 top's tree stage placed two clock delay buffers mirrored against r22's, so
 from global route on the rebuilt top is a new layout, not r22's, and its ECO
 stage's route ended with 260 markers (clock nets against the supply rails in
-the spine), so the clean build's top cannot sign off (see Open). The r23 database was made from
+the spine), so the clean build's top, though the sign-off command passed it, is not taken
+as signed off (see Open). The r23 database was made from
 r22's detailed route by the ECO and finish stages alone.
 Figures below come from the runs named (r13 at 1b4348a, r17 at b1dc684, r20
 on c628b08, r21 on 68775b8, r22 on d986ece, r23 on e177610, r24 on 5190062),
@@ -142,9 +143,12 @@ Open:
   clean build's layout the ECO stage's route, after its retry on a pin
   without access point (DRT-1231), ended with 260 markers, mostly gated-clock
   root nets against VDD and VSS on M1 and M2, and the stage saved the
-  database anyway (flow report setup +9.8 ps, hold +9.9 ps). So `make
-  signoff` from a clean checkout does not yet give a top that signs off; the
-  signed-off top (r23) comes from r22's layout. The ECO stage now fails when the
+  database anyway (flow report setup +9.8 ps, hold +9.9 ps). The sign-off command
+  gave that top SIGNOFF PASS (setup +9.8 ps, hold +10.1 ps; its routing
+  check redid two tiles and its drc deck 292 of 1,458 windows, and neither
+  reached the markers, 10 of them shorts between signal nets), so it is not
+  taken as signed off: `make signoff` from a clean checkout does not yet give
+  a clean top, and the signed-off top (r23) comes from r22's layout. The ECO stage now fails when the
   router leaves markers (flow/route_markers.tcl; its count read 260 on r24's
   report and 0 on r20's and r23's, and a missing report is an error; the
   stage's failure itself has not been run), keeping that database as
