@@ -40,7 +40,7 @@ CI_JOBS ?= 5
 
 .PHONY: test ci-functions ci-function-% ci-early-%
 test:
-	$(MAKE) -k -j4 ci-functions ci-place-l2p_bank check-floorplan-bad-l2p_bank $(addprefix ci-early-,$(LEVELS))
+	$(MAKE) -k -j4 ci-functions cdc-reset ci-place-l2p_bank check-floorplan-bad-l2p_bank $(addprefix ci-early-,$(LEVELS))
 
 ci-functions:
 	$(MAKE) -k -j1 $(addprefix ci-function-,$(LEVELS))

@@ -73,7 +73,9 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ring",
    "+test=ring_resets",
-   "+test=ordering"
+   "+test=ordering",
+   "+test=command_poll",
+   "+test=lock_chain"
   ],
   "timescale": "1ns/1ps"
  },

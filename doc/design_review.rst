@@ -260,3 +260,39 @@ models run under ``make model``.
        group below it.
      - ``test=ordering``, ``group_boundary`` (both merge directions at every group
        boundary)
+   * - R18. A lookup can wait without bound behind updates to its segment.
+     - Updates to one segment offered back to back chain in the update
+       partition, each accepted before the one ahead of it commits, so one of
+       its two locks always names the segment. A lookup to that segment, and
+       every later lookup of its port, waits until the last update of the
+       chain has committed, 2,000 cycles for 200 updates.
+     - high
+     - While a lookup waits at the head of its port, the top keeps a new
+       update to that segment in its port register until the lookup is
+       granted, so the lookup waits only for the updates that the partition
+       already holds.
+     - ``test=lock_chain`` (200 updates back to back, lookups on both ports)
+   * - R19. A reset of one side of the ring crossing can repeat the last command.
+     - The core strobe was decoded from the request synchronizer and the
+       acknowledge toggle, which the ring reset clears asynchronously through
+       different nets. With the acknowledge toggle cleared 20 ps later and a
+       clock edge between the two clears, the registers act on the held
+       request again. The ring side's acknowledge had the same fault under a
+       core reset.
+     - high
+     - The strobe and the acknowledge are flops cleared by the same reset, so
+       a difference between the clears lasts less than a clock cycle and is
+       never sampled. Each answer takes one more cycle of its clock.
+     - ``make cdc-reset`` (event-driven, every crossing flop's clear 20 ps late
+       and the reset 5 to 30 ps before a clock edge)
+   * - R20. Register 0x28 could read idle before a command was counted.
+     - The slot command engine's done pulse was registered from its release
+       state, so for one cycle after busy fell the done count still held its
+       old value, and firmware that polls until busy is 0 took the command as
+       dropped.
+     - medium
+     - The done pulse comes from the release state itself, so the count moves
+       at the edge where busy falls, and a command taken by the register reads
+       busy from that cycle on.
+     - ``test=command_poll`` (the clean's write-back held 0 to 199 cycles
+       against back-to-back polls)

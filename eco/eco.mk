@@ -204,6 +204,7 @@ handoff-b0-%: build/%_b0/6_final.gds build/%_b0/views/abstract.done
 	cd $(B0_TREE) && for mode in $(HANDOFF_MODES); do \
 	  MODE=$$mode LEVEL=$* $(OPENROAD) flow/handoff_sdc.tcl > build/$*/handoff/$$mode.log 2>&1 \
 	    || { tail -20 build/$*/handoff/$$mode.log; exit 1; }; \
+	  python3 $(CURDIR)/scripts/check_handoff_sdc.py $$mode build/$*/handoff/$*_$$mode.sdc || exit 1; \
 	done
 	cp build/$*_b0/6_final.gds build/$*_b0/handoff/$*.gds
 	cp build/$*_b0/views/$*.lef $(foreach corner,$(VIEW_CORNERS),build/$*_b0/views/$*_$(corner).lib) build/$*_b0/handoff/

@@ -40,11 +40,20 @@ l2p_top_RTL := rtl/l2p_pkg.sv $(sort $(filter-out rtl/l2p_pkg.sv,$(wildcard rtl/
 # GDS, abstract, timing views by corner, netlist, parasitics and the SDC of each mode, in build/LEVEL/handoff.
 HANDOFF_MODES := func shift
 
+# The written SDC of each mode must hold scan_en by its case analysis, and the check must refuse a copy without it.
+define handoff_sdc_bad
+	sed '/^set_case_analysis/d' $(1) > $(1).bad
+	if python3 scripts/check_handoff_sdc.py func $(1).bad; then echo "check_handoff_sdc passed an SDC without case analysis"; exit 1; fi
+	rm $(1).bad
+endef
+
 handoff-%: build/%/6_final.gds build/%/views/abstract.done
 	@mkdir -p build/$*/handoff
 	for mode in $(HANDOFF_MODES); do \
 	  MODE=$$mode LEVEL=$* $(OPENROAD) flow/handoff_sdc.tcl > build/$*/handoff/$$mode.log 2>&1 || { tail -20 build/$*/handoff/$$mode.log; exit 1; }; \
+	  python3 scripts/check_handoff_sdc.py $$mode build/$*/handoff/$*_$$mode.sdc || exit 1; \
 	done
+	$(call handoff_sdc_bad,build/$*/handoff/$*_func.sdc)
 	cp build/$*/6_final.gds build/$*/handoff/$*.gds
 	cp build/$*/views/$*.lef $(foreach corner,$(VIEW_CORNERS),build/$*/views/$*_$(corner).lib) build/$*/handoff/
 	cp build/$*/final.v build/$*/handoff/$*.v

@@ -62,7 +62,17 @@ module l2p_ring_cdc (
     .q       (ack_sync)
   );
 
-  assign ring_ack = ack_sync ^ ack_seen;
+  // The acknowledge is decoded into a flop. Either reset clears ack_sync and
+  // ack_seen at slightly different times, and their exclusive-or would
+  // pulse while it does; a flop samples that pulse at most once, before
+  // its own clear, and holds 0 from the next edge on.
+  always_ff @(posedge ring_clk or negedge ring_cross_rst_n) begin
+    if (!ring_cross_rst_n) begin
+      ring_ack <= 1'b0;
+    end else begin
+      ring_ack <= ack_sync ^ ack_seen;
+    end
+  end
 
   // Peer state for the frame logic
   // The crossing reset asserts asynchronously, so it is sampled again before
@@ -85,14 +95,18 @@ module l2p_ring_cdc (
     .q       (req_sync)
   );
 
+  // The strobe is a flop for the same reason as ring_ack. The acknowledge
+  // toggles at the end of the strobe cycle, with the read data.
   always_ff @(posedge clk or negedge core_cross_rst_n) begin
     if (!core_cross_rst_n) begin
+      core_strobe <= 1'b0;
       ack_toggle <= 1'b0;
-    end else if (core_strobe) begin
-      ack_toggle <= !ack_toggle;
+    end else begin
+      core_strobe <= (req_sync ^ ack_toggle) && !core_strobe && core_rst_n;
+      if (core_strobe) begin
+        ack_toggle <= !ack_toggle;
+      end
     end
   end
-
-  assign core_strobe = (req_sync ^ ack_toggle) & core_rst_n;
 
 endmodule

@@ -81,9 +81,13 @@ module l2p_ring_regs (
   logic [15:0] done_count;
   logic        command_write;
   logic        command_known;
+  logic        command_busy;
 
   assign command_write = strobe && req_write && (req_address == ADDR_COMMAND);
   assign command_known = (req_data[9:8] == CMD_CLEAN) || (req_data[9:8] == CMD_INVALIDATE);
+
+  // A command taken here reaches the engine a cycle later, so it reads busy from this cycle on
+  assign command_busy = cmd_busy || cmd_valid;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -92,7 +96,7 @@ module l2p_ring_regs (
       cmd_bank <= 2'd0;
       cmd_slot <= 4'd0;
     end else begin
-      cmd_valid <= command_write && command_known && !cmd_busy;
+      cmd_valid <= command_write && command_known && !command_busy;
       if (command_write) begin
         cmd_op <= req_data[9:8];
         cmd_bank <= req_data[5:4];
@@ -129,7 +133,7 @@ module l2p_ring_regs (
       register_value = {stale_opcode, 26'd0, stale_lba[33:32]};
     end
     if (req_address == ADDR_COMMAND) begin
-      register_value = {cmd_busy, 15'd0, done_count};
+      register_value = {command_busy, 15'd0, done_count};
     end
   end
 

@@ -64,7 +64,10 @@ module l2p_top_slot_command
   logic                  segment_known;
   logic                  nothing_to_do;
 
+  // The done pulse leaves with the last busy cycle, so the register ring's
+  // count moves at the edge where busy falls.
   assign busy = (state != COMMAND_IDLE);
+  assign done = (state == COMMAND_RELEASE);
   assign md_request = (state == COMMAND_QUERY);
   assign answer_segment = {md_rsp_tag, md_bank};
   assign segment_known = lock_valid && (lock_segment == answer_segment);
@@ -134,11 +137,9 @@ module l2p_top_slot_command
     if (!rst_n) begin
       state <= COMMAND_IDLE;
       wait_count <= '0;
-      done <= 1'b0;
     end else begin
       state <= state_next;
       wait_count <= (state == COMMAND_SETTLE) ? wait_count + 1'b1 : '0;
-      done <= (state == COMMAND_RELEASE);
     end
   end
 

@@ -1,4 +1,4 @@
-// Update port register, lock hold and response register.
+// Update port register, lock and lookup holds, and response register.
 module l2p_top_update_port
   import l2p_pkg::*;
 #(
@@ -18,6 +18,9 @@ module l2p_top_update_port
 
   input  logic [LOCKS-1:0]                lock_valid,
   input  logic [LOCKS-1:0][SEGMENT_W-1:0] lock_segment,
+  input  logic [1:0]                      lookup_valid,  // lookup port heads, host and GC
+  input  logic [1:0]                      lookup_grant,
+  input  logic [1:0][SEGMENT_W-1:0]       lookup_segment,
 
   output logic                            part_req_valid,
   input  logic                            part_req_ready,
@@ -69,7 +72,27 @@ module l2p_top_update_port
     assign lock_hit[i] = lock_valid[i] && (lock_segment[i] == held_segment);
   end
 
-  assign part_req_valid = held_valid && !(|lock_hit);
+  // LOOKUP HOLD
+  // An update to the segment of a lookup that waits at the head of its port
+  // stays here until that lookup is granted. Updates offered back to back
+  // to one segment chain in the partition, and their locks would otherwise
+  // hold the lookup for as long as the chain lasts.
+  logic [1:0] lookup_waiting;
+  logic [1:0] lookup_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_waiting <= '0;
+    end else begin
+      lookup_waiting <= lookup_valid & ~lookup_grant;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_lookup
+    assign lookup_hit[p] = lookup_waiting[p] && (lookup_segment[p] == held_segment);
+  end
+
+  assign part_req_valid = held_valid && !(|lock_hit) && !(|lookup_hit);
 
   // RESPONSE REGISTER
   // The partition sees ready only while the register is empty, so the

@@ -75,7 +75,8 @@ reason = "the core writes the read data on the strobe before it toggles the ackn
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-reason = "ring reset pin, asserted asynchronously and released through the ring node's reset synchronizer and the crossing's two reset synchronizers"
+to = ["u_ring.ring_reset_n", "u_ring.u_ring_rst.stage1", "u_ring.u_cdc.ring_cross_rst_n", "u_ring.u_cdc.u_ring_cross_rst.stage1", "u_ring.u_cdc.core_cross_rst_n", "u_ring.u_cdc.u_core_cross_rst.stage1"]
+reason = "ring reset pin, asserted asynchronously. u_ring.u_ring_rst releases the ring node on ring_clk, and u_ring.u_cdc.u_ring_cross_rst releases the ring side's crossing flops on ring_clk. u_ring.u_cdc.u_core_cross_rst clears the core side's crossing flops asynchronously to clk and releases them on clk; the core strobe is a flop cleared by the same reset, so clears that reach those flops at different times give no strobe (event-driven ring crossing bench)"
 
 [[crossing]]
 scheme = "reset"

@@ -8,7 +8,8 @@ BENCH_PERIOD_NS := 1.111
 # One run per entry; commas separate the plusargs of a run
 BENCH_RUNS := test=workload test=update_interval test=random,seed=1 test=random,seed=2 \
               test=fill_edges test=conflicts test=resets,verilator+rand+reset+2,verilator+seed+11 \
-              test=ring test=ring_resets test=ordering
+              test=ring test=ring_resets test=ordering \
+              test=command_poll test=lock_chain
 
 # The bench's processes compile into one large function that gcc takes over half an hour to optimize, so the
 # bench is built without optimization. Each run still takes seconds.
@@ -60,3 +61,15 @@ bench-ref:
 	  || (tail -20 $(BENCH_DIR)/ref/build.log; exit 1)
 	$(BENCH_DIR)/ref/ref_check +cases=tests/cases/ref_updates.txt | grep -v '^- ' | tee $(BENCH_DIR)/ref/ref_check.log
 	[ "$$(tail -n 1 $(BENCH_DIR)/ref/ref_check.log)" = "BENCH PASS" ]
+
+# Ring crossing under resets whose clears reach its flops at skewed times, in an event-driven simulator, since the
+# bench above moves no reset off a clock edge
+CDC_RESET_DIR := build/cdc_reset
+
+.PHONY: cdc-reset
+cdc-reset:
+	mkdir -p $(CDC_RESET_DIR)
+	iverilog -g2012 -o $(CDC_RESET_DIR)/tb rtl/l2p_sync.sv rtl/l2p_rst_sync.sv rtl/l2p_ring_cdc.sv \
+	  tb/l2p_ring_cdc_reset_tb.sv > $(CDC_RESET_DIR)/build.log 2>&1 || (cat $(CDC_RESET_DIR)/build.log; exit 1)
+	vvp -n $(CDC_RESET_DIR)/tb > $(CDC_RESET_DIR)/run.log 2>&1; grep -v '^\$$finish\|finish called' $(CDC_RESET_DIR)/run.log | tail -n 3
+	grep -qx "BENCH PASS" $(CDC_RESET_DIR)/run.log && ! grep -q "FAIL" $(CDC_RESET_DIR)/run.log

@@ -161,6 +161,8 @@ module l2p_tb;
   int latency_max = 0;
   bit latency_exact = 1'b0;
   bit latency_window = 1'b0;
+  bit wait_watch = 1'b0;                                       // keep the longest lookup latency in wait_max
+  int wait_max = 0;
 
   // FLUSH CHECKER
   bit flush_active = 1'b0;
@@ -236,6 +238,7 @@ module l2p_tb;
   int ring_answer_frames = 0;
   bit ring_answer_since_idle = 1'b0;
   int ring_reset_edges = 0;
+  int ring_up_edges = 0;                                       // ring_clk edges since ring_rst_n rose
 
   int ring_gap_after = 0;
 
@@ -642,6 +645,9 @@ module l2p_tb;
       latency = int'(cycle - head.accepted);
       if (latency < LATENCY) begin
         fail($sformatf("%s lookup %h answered after %0d cycles", port == 0 ? "host" : "GC", head.lba, latency));
+      end
+      if (wait_watch && latency > wait_max) begin
+        wait_max = latency;
       end
       if (!head.conflict && head.head_since <= head.accepted + LATENCY) begin
         if (head.in_window && latency > latency_max) begin
@@ -1183,9 +1189,13 @@ module l2p_tb;
         fail("ring_out_valid high in ring reset");
       end
       ring_out_bytes.delete();
+      ring_up_edges = 0;
       return;
     end
     ring_reset_edges = 0;
+    if (ring_up_edges < 2) begin
+      ring_up_edges++;
+    end
     if ($isunknown(ring_out_valid)) begin
       fail("ring_out_valid unknown");
       return;
@@ -1262,11 +1272,14 @@ module l2p_tb;
       ring_sending = ring_send_queue.pop_front();
       ring_send_index = 0;
       ring_sending.sent = ring_cycle + 1;
-      if (ring_sending.bytes[0][7:4] != RING_NODE_ID) begin
-        ring_pass_expected.push_back(ring_sending);
-      end else if (ring_sending.bytes[0][3:0] inside {4'd1, 4'd2}) begin
-        ring_request_outstanding++;
-        ring_late_answer_allowed = 1'b0;
+      // The node leaves reset on the second edge after ring_rst_n rises, so it drops a frame started on the first
+      if (ring_up_edges >= 2) begin
+        if (ring_sending.bytes[0][7:4] != RING_NODE_ID) begin
+          ring_pass_expected.push_back(ring_sending);
+        end else if (ring_sending.bytes[0][3:0] inside {4'd1, 4'd2}) begin
+          ring_request_outstanding++;
+          ring_late_answer_allowed = 1'b0;
+        end
       end
     end
     ring_in_valid <= 1'b1;
@@ -1580,6 +1593,7 @@ module l2p_tb;
     logic [SEGMENT_W-1:0] move_segments[$];
     logic [SEGMENT_W-1:0] stale_segment;
     logic [SEGMENT_W-1:0] chain_segment;
+    logic [SEGMENT_W-1:0] random_segments[$];
     segment_map_t map;
     extent_t value;
     extent_t next;
@@ -1675,6 +1689,25 @@ module l2p_tb;
       sweep_segment(chain_segment);
       wait_idle();
     end
+
+    // Random updates offered back to back, to one segment of 40 to 64 extents and then over three segments of one
+    // bank
+    for (int i = 0; i < 3; i++) begin
+      random_segments.push_back(make_segment(3, 'h60 + i));
+      fill_now(random_segments[i], 5 + i, random_map(40 + $urandom_range(24), 10), 1'b0);
+    end
+    for (int i = 0; i < 60; i++) begin
+      queue_measured(random_update(3, 5, 1'b0), i > 0);
+    end
+    wait_idle(8000);
+    for (int i = 0; i < 90; i++) begin
+      queue_measured(random_update(3, 5 + $urandom_range(2), 1'b0), i > 0);
+    end
+    wait_idle(8000);
+    foreach (random_segments[i]) begin
+      sweep_segment(random_segments[i]);
+    end
+    wait_idle();
 
     // Alternating between two segments on different banks
     for (int i = 0; i < 8; i++) begin
@@ -3193,10 +3226,11 @@ module l2p_tb;
   task automatic command_wait(int op, int bank, int slot, logic [31:0] prior, output logic [31:0] status);
     int polls;
     polls = 0;
+    // Polled as firmware does: the first read with busy 0 must show the command counted
     do begin
       ring_read(8'h28, status);
       polls++;
-    end while ((status[31] || status[15:0] == prior[15:0]) && polls < 40);
+    end while (status[31] && polls < 40);
     if (status[15:0] != prior[15:0] + 16'd1 || status[31]) begin
       fail($sformatf("slot command %0d on bank %0d slot %0d: status %h, before %h", op, bank, slot, status, prior));
     end
@@ -3323,6 +3357,104 @@ module l2p_tb;
     end
     wait_idle();
   endtask
+
+  // A clean whose write-back ends at every offset from the ring reads that poll it. The first read with busy 0
+  // must show the command counted.
+  task automatic test_command_poll();
+    logic [31:0] value;
+    logic [15:0] count_before;
+    logic [SEGMENT_W-1:0] segment;
+    flush_expect_c expected;
+    longint deadline;
+    int polls;
+
+    for (int delay = 0; delay < 200; delay++) begin
+      segment = new_segment(1);
+      fill_now(segment, 6, random_map(20 + delay % 30, 10), 1'b1);
+      ring_read(8'h28, value);
+      count_before = value[15:0];
+      command_pending_valid = 1'b1;
+      expected = new();
+      expected.segment = segment;
+      expected.slot = 6;
+      expected.maps.push_back(slot_map[1][6]);
+      flushes_expected.push_back(expected);
+      flush_backpressure_percent = 100;
+      ring_write(8'h28, command_word(1, 1, 6));
+      deadline = cycle + 2000;
+      while (!flush_tvalid && cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (!flush_tvalid) begin
+        fail($sformatf("clean at delay %0d started no write-back", delay));
+      end
+      fork
+        begin
+          wait_cycles(delay);
+          flush_backpressure_percent = 0;
+        end
+        begin
+          polls = 0;
+          do begin
+            ring_read(8'h28, value);
+            polls++;
+          end while (value[31] && polls < 60);
+        end
+      join
+      if (value[31] || value[15:0] != count_before + 16'd1) begin
+        fail($sformatf("clean with its write-back held %0d cycles: 0x28 reads %h after %0d polls, count before %h",
+                       delay, value, polls, count_before));
+      end
+      slot_dirty[1][6] = 0;
+      command_pending_valid = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  // Updates to one segment offered back to back chain in the update partition, so one of its two locks always
+  // names the segment. Lookups to it, and the lookups queued behind them, must still wait only for the updates
+  // already accepted, never for the whole chain.
+  task automatic test_lock_chain();
+    logic [SEGMENT_W-1:0] segment;
+    logic [SEGMENT_W-1:0] neighbour;
+    logic [LBA_W-1:0] lba;
+    int bound;
+
+    segment = new_segment(2);
+    fill_now(segment, 3, random_map(30 + $urandom_range(30), 10), 1'b0);
+    neighbour = new_segment(2);
+    fill_now(neighbour, 9, random_map(20, 10), 1'b0);
+    for (int i = 0; i < 200; i++) begin
+      update_queue.push_back(random_update(2, 3, 1'b0));
+    end
+    wait_cycles(100);
+    wait_watch = 1'b1;
+    wait_max = 0;
+    lookup_gap_percent = 80;
+    for (int i = 0; i < 300; i++) begin
+      lba = {segment, pick_offset(cached_map(segment))};
+      if (i % 4 == 3) begin
+        lba = {neighbour, pick_offset(cached_map(neighbour))};
+      end
+      if (i % 2 == 0) begin
+        host_queue.push_back(lba);
+      end else begin
+        gc_queue.push_back(lba);
+      end
+    end
+    wait_idle(40000);
+    lookup_gap_percent = 0;
+    wait_watch = 1'b0;
+
+    // Two locked updates ahead of the lookup, each at most one update interval, and the port's earlier lookup
+    // waiting for the same two
+    bound = LATENCY + 2 * 2 * 3 * GROUPS;
+    $display("FIGURE lock_chain_wait_max %0d", wait_max);
+    if (wait_max > bound) begin
+      fail($sformatf("lookup behind a chain of updates waited %0d cycles, bound %0d", wait_max, bound));
+    end
+  endtask
+
 
   task automatic test_ring();
     logic [31:0] prior [11];
@@ -3678,6 +3810,8 @@ module l2p_tb;
       "group_boundary": test_group_boundary();
       "superblock": test_superblock();
       "host_wait": test_host_wait();
+      "command_poll": test_command_poll();
+      "lock_chain": test_lock_chain();
       "ordering": begin
         test_flush_pin();
         test_overlap_updates();
