@@ -253,6 +253,8 @@ For integration, the following changes from A0:
   for B0 patterns comes from the B0 netlist.
 
 On the B0 sources the bench gives A0's figures in r26 (4,800 lookups in 2,400
-cycles, ``lookup_latency_max`` 8, ``update_interval_max`` 32). Measured slack,
+cycles and ``lookup_latency_max`` 8). The update interval's worst case is 41
+cycles at both steppings, an edit in group 0 of a 64-extent segment (the
+plan's update cycle table). Measured slack,
 power, IR drop and cell counts of each stepping are given in the run records
 in runs/.

@@ -102,6 +102,8 @@ B0 adds one condition to both merges: the superblock numbers
 (PPA[33:20]) of the two extents are equal.
 
 Unmapped LBAs in a cached segment read as hit = 1 with PPA 34'h3_FFFF_FFFF.
+No extent or update maps an LBA to PPA 34'h3_FFFF_FFFF or above; such input
+is not allowed.
 
 Top ports
 ---------
@@ -159,6 +161,8 @@ cycle 7 and is written into the response queue, whose head register drives
 ``*_req_ready`` comes from a register. A lookup is in conflict, and may
 take longer, when it waits for a lock on its segment, for the other lookup
 port on the same bank, or behind an earlier lookup of its port that waits.
+Two lookups a cycle spread over the banks are sustained while updates arrive
+at one per 3 cycles per group, for lookups that wait for no lock.
 
 Requests meet in the request crossbar as follows.
 
@@ -168,7 +172,12 @@ Requests meet in the request crossbar as follows.
   and bids, and it is granted in the cycle where the count has reached 8,
   ahead of a GC lookup to the same bank.
 - A lookup to a locked segment waits at the head of its port, and so does
-  every later lookup of that port.
+  every later lookup of that port. While it waits, a new update to its
+  segment stays in the top's port register, so the lookup waits only for the
+  commits of the updates that the update partition already holds, at most
+  two. With updates to one segment offered back to back, the longest lookup
+  took 89 cycles from its transfer to its response (``test=lock_chain`` at
+  EPG 4).
 - A bank whose engine access has waited ``STARVE_CYCLES`` (4) cycles for its
   macro pair gets no lookup grant until the access is served.
 
@@ -196,9 +205,13 @@ FULL unpins its slot with a commit that carries the unchanged count and
 fences, which also marks the slot dirty. MISS sends no commit. RANGE takes no
 lock and sends no query.
 
-The top holds one update in its port register, so ``upd_req_ready`` is high
-at most every other cycle, and the update response passes through one
-register.
+The top holds one update in its port register, so ``upd_req_ready`` is low
+in the cycle after each transfer, and the update response passes through one
+register. With ``upd_rsp_ready`` low the port takes at most six updates whose
+responses have not been taken (the port register, two in flight, two responses
+queued in the update partition, and the response register). An update to the
+segment of a lookup that waits at the head of its port stays in the port
+register until that lookup is granted.
 
 An engine access that waits behind lookups on its macro pair is issued at
 most ``STARVE_CYCLES`` + 3 = 7 cycles after it first waits: 4 cycles of
@@ -223,7 +236,9 @@ nothing to the bank, not even the invalidate, until ``LOCK_DRAIN_CYCLES``
 (6) cycles after its locks took effect. The slot is then invalidated, the
 data beats are accepted and written to the bank, and the slot is made valid
 with the header's segment tag, count and dirty bit once every write is
-acknowledged. ``fill_tready`` is low while the fill waits. The locks are
+acknowledged. ``fill_tready`` is low while the fill waits. The victim's write-back ends, its
+``tlast`` beat taken, before the fill's first data beat is accepted, so a fill
+waits for ``flush_tready``. The locks are
 released after the slot is made valid. The map cache manager never fills a
 segment that is already cached.
 
@@ -245,7 +260,7 @@ Ordering rules
    * - requests meeting
      - outcome
    * - lookup and update on one segment
-     - a lookup accepted after the update's response sees the update; one accepted
+     - a lookup accepted after ``upd_rsp_valid`` rises for the update sees the update; one accepted
        while the update is in flight sees the old or the new mapping of its LBA,
        never a mix
    * - lookup and fill on one segment
@@ -312,10 +327,10 @@ an answer frame drains a six-byte pass-through buffer. A frame for node 2 with o
 (write) is taken off the ring and answered by a frame with the same node and
 address and op 9 (read data), 10 (write done) or 15 (not ready, the core is in
 reset). Answers carry data 0 for ops 10 and 15. Frames for node 2 with
-other ops are dropped, and so is a request for node 2 that arrives while an
-earlier one has not been answered in full, so the ring master waits for each
-answer. A pass-through frame is never split by an answer frame. With an idle
-ring the answer starts 6 ``ring_clk`` cycles after the request's last byte
+other ops are dropped, and so is a request for node 2 whose first byte
+arrives before the previous answer's last byte is on ``ring_out_*``, so the
+ring master waits for each answer. A pass-through frame is never split by an answer frame. With an idle
+ring the answer starts 7 ``ring_clk`` cycles after the request's last byte
 (3 for op 15).
 
 =======================  ===  ================================================================
@@ -330,15 +345,18 @@ address access register
 0x18                     R    fills completed
 0x1C                     R    flushes completed
 0x20                     R    last STALE update, LBA [31:0]
-0x24                     R    last STALE update, {opcode[31:28], LBA[33:32]}
+0x24                     R    last STALE update, {opcode in bits 31:28, LBA[33:32] in bits 1:0}
 0x28                     RW   slot command: write {op[9:8], bank[5:4], slot[3:0]}, op 1 clean,
-                              2 invalidate; read gives {busy[31], commands done[15:0]}
+                              2 invalidate, other bits of a write are ignored; read gives
+                              {busy[31], commands done[15:0]}
 =======================  ===  ================================================================
 
 Counters wrap at 2^32, and a core reset clears them with the last STALE
 registers and the done count. A command that finds nothing to do (clean of a
-clean or invalid slot) still counts as done. Flushes completed counts victim
-write-backs and ring cleans. Clean writes a valid dirty slot back on ``flush_*``
+clean or invalid slot) still counts as done. Flushes completed counts
+write-backs sent on ``flush_*``, for victims and ring cleans. An update is
+counted when its status is decided, which can be before its response reaches
+``upd_rsp_*``. Clean writes a valid dirty slot back on ``flush_*``
 and clears its dirty bit, and does nothing to a clean or invalid slot.
 Invalidate clears the slot's valid bit, dirty or not. A command written while
 one is busy is dropped, and so is a command with op 0 or 3 (both are still
@@ -363,7 +381,9 @@ The ring node passes frames on, and answers frames for node 2 with op 15
 until the core is out of reset.
 
 A ring reset alone clears the ring node and its frame buffers, which drops a
-frame in flight on the ring. A command already handed to the core completes
+frame in flight on the ring. The ring node leaves reset on the second ``ring_clk``
+edge after ``ring_rst_n`` rises, so a frame whose first byte is sent on the
+first edge is dropped. A command already handed to the core completes
 and is not repeated.
 
 The crossing flops on both sides are cleared by either reset, each released

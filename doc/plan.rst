@@ -65,7 +65,7 @@ ports.
 Sizing
 ------
 
-``EXTENTS_PER_GROUP`` (EPG) in ``l2p_pkg`` is 8. EPG may be set from 4 to 8
+``EXTENTS_PER_GROUP`` (EPG) in ``l2p_pkg`` is 4. EPG may be set from 4 to 8
 after trial synthesis, and of those values only 8 and 4 divide the 64-extent
 segment and the 4096-bit slot into whole groups. Only these two are built.
 Because partitions are instantiated with no parameter override, EPG is set in
@@ -688,17 +688,18 @@ previous update's writes on the port   2 to 17             2 to 3              b
 this update's 16 group reads           18 to 33            4 to 19             none (buffer)
 search, one group a cycle              about 24 to 39      about 10 to 25      behind the repack
                                                                                pointer
-decision, handoff, next acceptance     41                  31                  31
+decision, handoff, next acceptance     41                  31                  36
 limit (3 cycles per group)             48                  48                  48
 =====================================  ==================  ==================  ==================
 
-The figures are from the update partition's unit runs (the worst interval
-measured over 200 phases of random latency) and are bound by the engine
-port: the previous update's 16 writes and this update's 16 reads take 32
-cycles, and the exposed read latency and the two-stage decision add 9. The
-top-level bench measures ``update_interval_max`` = 31 over its own worst-case
-run (30 before the top's engine access register), because its previous updates
-rewrite fewer groups.
+The first two columns are from the update partition's unit runs (the worst
+interval measured over 200 phases of random latency) and are bound by the
+engine port: the previous update's 16 writes and this update's 16 reads take
+32 cycles, and the exposed read latency and the two-stage decision add 9. The
+back-to-back column is the longest interval at the top's ports in
+``test=update_interval``, whose random updates of at most 16 LBAs to one
+segment of 40 to 64 extents, and over three segments of one bank, are offered
+back to back (r28). The worst case is therefore 41 cycles, or 2.6 per group.
 
 At EPG 8 the same RTL measures 25, 23 and 23 cycles against a limit of 24, so
 the group 0 edit would miss by one cycle at that size. We build at EPG 4.
@@ -778,6 +779,16 @@ Changes after freeze:
   candidate, ``skid_held`` with the skid entry loading while full (random
   seed 1; ``test=update_interval`` passes there), and ``skid_behind_access``
   with the skid entry reset to full.
+* 6a3bb14, top only, taken into one new layout of the top:
+
+  - ``l2p_top_slot_command`` drives ``done`` from ``COMMAND_RELEASE``, so the
+    done count of 0x28 moves at the edge where busy falls, and
+    ``l2p_ring_regs`` reads busy from the cycle that it takes a command.
+  - ``l2p_top_update_port`` keeps an update to the segment of a lookup that
+    waits at the head of its port until that lookup is granted (review R18).
+  - ``l2p_ring_cdc`` decodes the core strobe and the ring acknowledge into
+    flops cleared by the crossing resets (review R19). Ring answers take one
+    more ``ring_clk`` cycle.
 
 B0 changes
 ----------

@@ -1582,6 +1582,16 @@ module l2p_tb;
   endtask
 
   // UPDATE INTERVAL
+  // A random update of at most 16 LBAs, which keeps the segment's extent count high
+  function automatic update_record_c short_update(int bank, int slot);
+    update_record_c record;
+    record = random_update(bank, slot, 1'b0);
+    if (record.request.length_m1 > 15) begin
+      record.request.length_m1 = OFFSET_W'($urandom_range(15));
+    end
+    return record;
+  endfunction
+
   task automatic queue_measured(update_record_c record, bit measured);
     record.measure = measured;
     update_queue.push_back(record);
@@ -1697,11 +1707,11 @@ module l2p_tb;
       fill_now(random_segments[i], 5 + i, random_map(40 + $urandom_range(24), 10), 1'b0);
     end
     for (int i = 0; i < 60; i++) begin
-      queue_measured(random_update(3, 5, 1'b0), i > 0);
+      queue_measured(short_update(3, 5), i > 0);
     end
     wait_idle(8000);
     for (int i = 0; i < 90; i++) begin
-      queue_measured(random_update(3, 5 + $urandom_range(2), 1'b0), i > 0);
+      queue_measured(short_update(3, 5 + $urandom_range(2)), i > 0);
     end
     wait_idle(8000);
     foreach (random_segments[i]) begin

@@ -26,9 +26,9 @@ is being built again after two fixes found at global route
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
-| lookups per cycle (workload) | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | r14 | 2.0, r26 |
+| lookups per cycle, spread over the banks, updates at one per 3 cycles per group, no lock waits | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | r14 | 2.0, r26 |
 | lookup latency, no conflict | <= 9 cycles | 8 | r14 | 8, r26 |
-| update interval per group | <= 3.0 cycles | 2.0 (32 over 16 groups) | r18 | 2.0, r26 |
+| update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 at the ports) | unit runs, r28 | 2.6 |
 | coverage, lines and branches | >= 90% | 100/100% at every level | r13 | passes, r26 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
 | bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r27 | A0's bank |
