@@ -73,9 +73,7 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
    "+test=ring",
    "+test=ring_resets",
-   "+test=ordering",
-   "+test=command_poll",
-   "+test=lock_chain"
+   "+test=ordering"
   ],
   "timescale": "1ns/1ps"
  },

@@ -74,8 +74,6 @@
    "+test=ring",
    "+test=ring_resets",
    "+test=ordering",
-   "+test=command_poll",
-   "+test=lock_chain",
    "+test=superblock",
    "+test=host_wait"
   ],

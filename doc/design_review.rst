@@ -271,7 +271,8 @@ models run under ``make model``.
        update to that segment in its port register until the lookup is
        granted, so the lookup waits only for the updates that the partition
        already holds.
-     - ``test=lock_chain`` (200 updates back to back, lookups on both ports)
+     - ``test=ordering``, its lock chain case (200 updates back to back,
+       lookups on both ports)
    * - R19. A reset of one side of the ring crossing can repeat the last command.
      - The core strobe was decoded from the request synchronizer and the
        acknowledge toggle, which the ring reset clears asynchronously through
@@ -294,5 +295,5 @@ models run under ``make model``.
      - The done pulse comes from the release state itself, so the count moves
        at the edge where busy falls, and a command taken by the register reads
        busy from that cycle on.
-     - ``test=command_poll`` (the clean's write-back held 0 to 199 cycles
-       against back-to-back polls)
+     - ``test=ring``, its command poll case (the clean's write-back held 0 to
+       199 cycles against back-to-back polls)

@@ -8,8 +8,7 @@ BENCH_PERIOD_NS := 1.111
 # One run per entry; commas separate the plusargs of a run
 BENCH_RUNS := test=workload test=update_interval test=random,seed=1 test=random,seed=2 \
               test=fill_edges test=conflicts test=resets,verilator+rand+reset+2,verilator+seed+11 \
-              test=ring test=ring_resets test=ordering \
-              test=command_poll test=lock_chain
+              test=ring test=ring_resets test=ordering
 
 # The bench's processes compile into one large function that gcc takes over half an hour to optimize, so the
 # bench is built without optimization. Each run still takes seconds.

@@ -3812,7 +3812,10 @@ module l2p_tb;
       "fill_edges": test_fill_edges();
       "conflicts": test_conflicts();
       "resets": test_resets();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_command_poll();
+      end
       "ring_resets": test_ring_resets();
       "flush_pin": test_flush_pin();
       "overlap_updates": test_overlap_updates();
@@ -3827,6 +3830,7 @@ module l2p_tb;
         test_overlap_updates();
         test_fill_last_beat();
         test_group_boundary();
+        test_lock_chain();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
