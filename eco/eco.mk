@@ -138,7 +138,7 @@ B0_ECO_INPUTS = build/$(1)/6_final.odb build/$(1)/1_synth.v build/$(1)/final.spe
 	build/$(1)_b0/1_synth.v eco/eco_b0.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/route_markers.tcl \
 	$(wildcard constraints/*.sdc constraints/$(1)/*)
 
-.PRECIOUS: build/%_b0/eco.md5 build/%_b0/5_3_eco.odb build/%_b0/6_final.odb build/%_b0/6_final.gds
+.PRECIOUS: build/%_b0/eco.md5 build/%_b0/5_2_route.odb build/%_b0/5_3_eco.odb build/%_b0/6_final.odb build/%_b0/6_final.gds
 
 build/l2p_update_b0/eco.md5: build/l2p_update_b0/1_synth.v build/l2p_update/6_final.gds flow-inputs-changed
 	$(call stamp,$(call B0_ECO_INPUTS,l2p_update))
@@ -149,8 +149,17 @@ build/l2p_top_b0/eco.md5: build/l2p_top_b0/1_synth.v build/l2p_top/6_final.gds b
   flow-inputs-changed | $(SIGNOFF_DIR)/l2p_top.verdict
 	$(call stamp,$(call B0_ECO_INPUTS,l2p_top) $(wildcard build/l2p_update_b0/views/*.lib build/l2p_update_b0/views/*.lef))
 
-build/%_b0/5_3_eco.odb: build/%_b0/eco.md5
-	cd $(B0_TREE) && LEVEL=$* A0_DIR=$(CURDIR)/build/$* $(OPENROAD) eco/eco_b0.tcl > build/$*/logs/5_3_eco.log 2>&1 \
+build/%_b0/5_2_route.odb: build/%_b0/eco.md5
+	cd $(B0_TREE) && LEVEL=$* A0_DIR=$(CURDIR)/build/$* $(OPENROAD) eco/eco_b0.tcl > build/$*/logs/5_2_eco_b0.log 2>&1 \
+	  || (tail -20 $(B0_TREE)/build/$*/logs/5_2_eco_b0.log; exit 1)
+
+# The patched layout's repair sees estimated wires on the changed nets: ECO 1 read +5.7 ps there and -21.5 ps
+# once routed (r28). The level's ECO stage then closes it on extracted wires, as it closed A0, with Vt swaps on
+# failing paths, buffers for slew and hold, and every net routed again.
+B0_CLOSE_INPUTS := flow/eco.tcl flow/eco_ports.tcl flow/extract.tcl flow/partition_inputs.tcl flow/route_markers.tcl
+
+build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
+	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/eco.tcl > build/$*/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(B0_TREE)/build/$*/logs/5_3_eco.log; exit 1)
 
 # FINISH, GDS AND VIEWS

@@ -721,7 +721,7 @@ check_antennas
 
 # The router can stop with DRT-1231 on a pin without access point, on a net that was not touched. It names the
 # pin only in the log, so the script reads its own log, takes the wires off that pin's net too and routes again.
-set log_file $build_dir/logs/5_3_eco.log
+set log_file $build_dir/logs/5_2_eco_b0.log
 for {set attempt 0} {1} {incr attempt} {
   set failed [catch {
     detailed_route \
@@ -757,8 +757,10 @@ puts $counts $summary
 puts $counts "$eco_label: $rerouted nets routed again ($reroute), $markers router markers"
 close $counts
 if {$markers > 0} {
-  save_stage 5_3_eco_markers.odb
-  error "$eco_label detailed route left $markers markers ($reports/eco_route_drc.rpt); the database is in 5_3_eco_markers.odb"
+  save_stage 5_2_route_markers.odb
+  error "$eco_label detailed route left $markers markers ($reports/eco_route_drc.rpt); the database is in 5_2_route_markers.odb"
 }
 
-save_stage 5_3_eco.odb
+# The routed B0 database takes the place of the level's detailed route, and the level's own ECO stage
+# (flow/eco.tcl) closes it on extracted wires, as it closed A0.
+save_stage 5_2_route.odb
