@@ -76,23 +76,28 @@ module l2p_top_update_port
   // An update to the segment of a lookup that waits at the head of its port
   // stays here until that lookup is granted. Updates offered back to back
   // to one segment chain in the partition, and their locks would otherwise
-  // hold the lookup for as long as the chain lasts.
-  logic [1:0] lookup_waiting;
-  logic [1:0] lookup_hit;
+  // hold the lookup for as long as the chain lasts. The match is registered
+  // against the segment that the register holds next, so that the compare
+  // stays off the partition's request valid.
+  logic [SEGMENT_W-1:0] next_segment;
+  logic [1:0]           lookup_match;
+  logic                 lookup_hold;
+
+  assign next_segment = transfer ? upd_req_data[LBA_W-1:OFFSET_W] : held_segment;
+
+  for (genvar p = 0; p < 2; p++) begin : g_lookup
+    assign lookup_match[p] = lookup_valid[p] && !lookup_grant[p] && (lookup_segment[p] == next_segment);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_waiting <= '0;
+      lookup_hold <= 1'b0;
     end else begin
-      lookup_waiting <= lookup_valid & ~lookup_grant;
+      lookup_hold <= |lookup_match;
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_lookup
-    assign lookup_hit[p] = lookup_waiting[p] && (lookup_segment[p] == held_segment);
-  end
-
-  assign part_req_valid = held_valid && !(|lock_hit) && !(|lookup_hit);
+  assign part_req_valid = held_valid && !(|lock_hit) && !lookup_hold;
 
   // RESPONSE REGISTER
   // The partition sees ready only while the register is empty, so the
