@@ -176,8 +176,8 @@ Requests meet in the request crossbar as follows.
   segment stays in the top's port register, so the lookup waits only for the
   commits of the updates that the update partition already holds, at most
   two. With updates to one segment offered back to back, the longest lookup
-  took 89 cycles from its transfer to its response (the lock chain case of
-  ``test=ordering`` at EPG 4).
+  took 88 cycles from its transfer to its response (the lock chain case of
+  ``test=ordering`` at EPG 4, r28).
 - A bank whose engine access has waited ``STARVE_CYCLES`` (4) cycles for its
   macro pair gets no lookup grant until the access is served.
 
