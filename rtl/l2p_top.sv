@@ -169,8 +169,10 @@ module l2p_top
   logic                               fill_done;
   logic                               fill_lock_new_valid;
   logic [SEGMENT_W-1:0]               fill_lock_new_segment;
+  logic [SEGMENT_W-1:0]               fill_lock_new_segment_next;
   logic                               fill_lock_victim_valid;
   logic [SEGMENT_W-1:0]               fill_lock_victim_segment;
+  logic [SEGMENT_W-1:0]               fill_lock_victim_segment_next;
   logic                               fill_md_request;
   logic [1:0]                         fill_md_bank;
   logic [SLOT_W-1:0]                  fill_md_slot;
@@ -196,6 +198,8 @@ module l2p_top
   logic                               command_done;
   logic                               command_lock_valid;
   logic [SEGMENT_W-1:0]               command_lock_segment;
+  logic [SEGMENT_W-1:0]               command_lock_segment_next;
+  logic [UPDATE_LOCKS-1:0][SEGMENT_W-1:0] engine_lock_segment_next;
   logic                               command_md_request;
   logic [1:0]                         command_md_bank;
   logic [SLOT_W-1:0]                  command_md_slot;
@@ -296,6 +300,7 @@ module l2p_top
   // LOCK TABLE
   assign engine_lock_valid = {command_lock_valid, fill_lock_victim_valid, fill_lock_new_valid};
   assign engine_lock_segment = {command_lock_segment, fill_lock_victim_segment, fill_lock_new_segment};
+  assign engine_lock_segment_next = {command_lock_segment_next, fill_lock_victim_segment_next, fill_lock_new_segment_next};
   assign lookup_lock_valid = {engine_lock_valid, update_lock_valid};
   assign lookup_lock_segment = {engine_lock_segment, update_lock_segment};
 
@@ -359,7 +364,7 @@ module l2p_top
     .upd_rsp_ready   (upd_rsp_ready),
     .upd_rsp_status  (upd_rsp_status),
     .lock_valid      (engine_lock_valid),
-    .lock_segment    (engine_lock_segment),
+    .lock_segment_next (engine_lock_segment_next),
     .lookup_valid    ({gc_head_valid, host_head_valid}),
     .lookup_grant    ({gc_grant, host_grant}),
     .lookup_segment  ({gc_head_lba[LBA_W-1:OFFSET_W], host_head_lba[LBA_W-1:OFFSET_W]}),
@@ -463,8 +468,10 @@ module l2p_top
     .done                (fill_done),
     .lock_new_valid      (fill_lock_new_valid),
     .lock_new_segment    (fill_lock_new_segment),
+    .lock_new_segment_next    (fill_lock_new_segment_next),
     .lock_victim_valid   (fill_lock_victim_valid),
     .lock_victim_segment (fill_lock_victim_segment),
+    .lock_victim_segment_next (fill_lock_victim_segment_next),
     .md_request          (fill_md_request),
     .md_bank             (fill_md_bank),
     .md_slot             (fill_md_slot),
@@ -506,6 +513,7 @@ module l2p_top
     .fill_idle     (fill_idle),
     .lock_valid    (command_lock_valid),
     .lock_segment  (command_lock_segment),
+    .lock_segment_next (command_lock_segment_next),
     .md_request    (command_md_request),
     .md_bank       (command_md_bank),
     .md_slot       (command_md_slot),

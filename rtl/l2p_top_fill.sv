@@ -18,8 +18,10 @@ module l2p_top_fill
   // LOCKS
   output logic                    lock_new_valid,
   output logic [SEGMENT_W-1:0]    lock_new_segment,
+  output logic [SEGMENT_W-1:0]    lock_new_segment_next,
   output logic                    lock_victim_valid,
   output logic [SEGMENT_W-1:0]    lock_victim_segment,
+  output logic [SEGMENT_W-1:0]    lock_victim_segment_next,
 
   // METADATA QUERY
   output logic                    md_request,
@@ -223,15 +225,20 @@ module l2p_top_fill
     end
   end
 
+  // The lock segments' next values are given out, so that the update port can
+  // compare its request with them a cycle early.
+  assign lock_new_segment_next = (state == FILL_IDLE && transfer) ? fill_tdata[19:0] : lock_new_segment;
+  assign lock_victim_segment_next = (state == FILL_ANSWER && md_rsp_valid) ? answer_segment : lock_victim_segment;
+
   always_ff @(posedge clk) begin
+    lock_new_segment <= lock_new_segment_next;
+    lock_victim_segment <= lock_victim_segment_next;
     if (state == FILL_IDLE && transfer) begin
-      lock_new_segment <= fill_tdata[19:0];
       slot <= fill_tdata[23:20];
       new_count <= fill_tdata[30:24];
       new_dirty <= fill_tdata[31];
     end
     if (state == FILL_ANSWER && md_rsp_valid) begin
-      lock_victim_segment <= answer_segment;
       flush_count <= md_rsp_count;
     end
   end

@@ -17,6 +17,7 @@ module l2p_top_slot_command
   // LOCK
   output logic                    lock_valid,
   output logic [SEGMENT_W-1:0]    lock_segment,
+  output logic [SEGMENT_W-1:0]    lock_segment_next,
 
   // METADATA QUERY
   output logic                    md_request,
@@ -144,14 +145,19 @@ module l2p_top_slot_command
   end
 
   // COMMAND REGISTER
+  // The lock segment's next value is given out, so that the update port can
+  // compare its request with it a cycle early.
+  assign lock_segment_next = (state == COMMAND_ANSWER && md_rsp_valid && !nothing_to_do) ? answer_segment
+                                                                                         : lock_segment;
+
   always_ff @(posedge clk) begin
     if (state == COMMAND_IDLE && cmd_valid) begin
       operation <= cmd_op;
       md_bank <= cmd_bank;
       md_slot <= cmd_slot;
     end
+    lock_segment <= lock_segment_next;
     if (state == COMMAND_ANSWER && md_rsp_valid && !nothing_to_do) begin
-      lock_segment <= answer_segment;
       flush_count <= md_rsp_count;
     end
   end

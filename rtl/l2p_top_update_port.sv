@@ -17,7 +17,7 @@ module l2p_top_update_port
   output logic [2:0]                      upd_rsp_status,
 
   input  logic [LOCKS-1:0]                lock_valid,
-  input  logic [LOCKS-1:0][SEGMENT_W-1:0] lock_segment,
+  input  logic [LOCKS-1:0][SEGMENT_W-1:0] lock_segment_next,  // lock segments in the next cycle
   input  logic [1:0]                      lookup_valid,  // lookup port heads, host and GC
   input  logic [1:0]                      lookup_grant,
   input  logic [1:0][SEGMENT_W-1:0]       lookup_segment,
@@ -65,39 +65,43 @@ module l2p_top_update_port
     end
   end
 
-  // LOCK HOLD
-  assign held_segment = part_req_data[LBA_W-1:OFFSET_W];
-
-  for (genvar i = 0; i < LOCKS; i++) begin : g_lock
-    assign lock_hit[i] = lock_valid[i] && (lock_segment[i] == held_segment);
-  end
-
-  // LOOKUP HOLD
-  // An update to the segment of a lookup that waits at the head of its port
-  // stays here until that lookup is granted. Updates offered back to back
-  // to one segment chain in the partition, and their locks would otherwise
-  // hold the lookup for as long as the chain lasts. The match is registered
-  // against the segment that the register holds next, so that the compare
-  // stays off the partition's request valid.
-  logic [SEGMENT_W-1:0] next_segment;
+  // LOCK AND LOOKUP HOLDS
+  // An update waits here while its segment is locked. It also waits while a
+  // lookup to its segment waits at the head of its port, until that lookup
+  // is granted: updates offered back to back to one segment chain in the
+  // partition, and their locks would otherwise hold the lookup for as long
+  // as the chain lasts. Both compares are registered against the segments
+  // that the port register and the locks hold next, so that they stay off
+  // the partition's request valid.
+  logic [SEGMENT_W-1:0] held_segment_next;
+  logic [LOCKS-1:0]     lock_match;
+  logic [1:0]           lookup_waiting;
   logic [1:0]           lookup_match;
-  logic                 lookup_hold;
+  logic [1:0]           lookup_hit;
 
-  assign next_segment = transfer ? upd_req_data[LBA_W-1:OFFSET_W] : held_segment;
+  assign held_segment = part_req_data[LBA_W-1:OFFSET_W];
+  assign held_segment_next = transfer ? upd_req_data[LBA_W-1:OFFSET_W] : held_segment;
 
-  for (genvar p = 0; p < 2; p++) begin : g_lookup
-    assign lookup_match[p] = lookup_valid[p] && !lookup_grant[p] && (lookup_segment[p] == next_segment);
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOCKS; i++) begin
+      lock_match[i] <= lock_segment_next[i] == held_segment_next;
+    end
+    for (int p = 0; p < 2; p++) begin
+      lookup_match[p] <= lookup_segment[p] == held_segment_next;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_hold <= 1'b0;
+      lookup_waiting <= '0;
     end else begin
-      lookup_hold <= |lookup_match;
+      lookup_waiting <= lookup_valid & ~lookup_grant;
     end
   end
 
-  assign part_req_valid = held_valid && !(|lock_hit) && !lookup_hold;
+  assign lock_hit = lock_valid & lock_match;
+  assign lookup_hit = lookup_waiting & lookup_match;
+  assign part_req_valid = held_valid && !(|lock_hit) && !(|lookup_hit);
 
   // RESPONSE REGISTER
   // The partition sees ready only while the register is empty, so the
