@@ -779,7 +779,7 @@ Changes after freeze:
   candidate, ``skid_held`` with the skid entry loading while full (random
   seed 1; ``test=update_interval`` passes there), and ``skid_behind_access``
   with the skid entry reset to full.
-* 6a3bb14, top only, taken into one new layout of the top:
+* 6a3bb14 and ded0028, top only, taken into one new layout of the top:
 
   - ``l2p_top_slot_command`` drives ``done`` from ``COMMAND_RELEASE``, so the
     done count of 0x28 moves at the edge where busy falls, and
@@ -789,6 +789,12 @@ Changes after freeze:
   - ``l2p_ring_cdc`` decodes the core strobe and the ring acknowledge into
     flops cleared by the crossing resets (review R19). Ring answers take one
     more ``ring_clk`` cycle.
+  - The update port registers each lock's and each waiting lookup's
+    equality with the segment that its register holds in the next cycle,
+    from the lock segments' next values that ``l2p_top_fill`` and
+    ``l2p_top_slot_command`` give out, so that its request valid into the
+    update partition is an AND-OR of flops. Reason: r28's top reached global
+    route at -69.9 ps on ``u_update/req_valid`` through the lock compare.
 
 B0 changes
 ----------

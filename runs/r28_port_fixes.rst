@@ -1,0 +1,80 @@
+r28: port and register fixes, partitions again, and the top
+===========================================================
+
+The machine was new, so every level was built again from committed files, in a clone of the repository with
+``build`` on a scratch disk, four threads a run (``OPENROAD`` as flow.mk sets it). Four faults found at the top's
+ports and in the hand-off flow were mended in the top's RTL and the flow before the top was laid out, so the top
+is laid out once with all of them. The partitions' RTL did not change.
+
+Faults and tests
+----------------
+
+Each test was run on the RTL before the mend (the frozen files of 5d6dc31 with the new bench) and after it.
+
+=========================================  ===============================================  ==================
+fault and test                             before the mend                                  after
+=========================================  ===============================================  ==================
+0x28 idle before the command is counted,   ``0x00000014`` read with busy 0 and the old      passes
+command poll case of ``test=ring``         count at write-back delays 20, 21 and 183 of
+                                           0 to 199
+lookups behind chained updates, lock       longest lookup 2,241 cycles (bound 200)          88 cycles (EPG 4),
+chain case of ``test=ordering``                                                             72 (EPG 8)
+ring crossing under skewed clears,         18 of 60 cases: a ring reset gave a second       60 of 60 pass
+``make cdc-reset`` (Icarus)                strobe, a core reset an acknowledge
+hand-off SDC without case analysis,        the written SDC had no ``set_case_analysis``     checked in the
+``scripts/check_handoff_sdc.py``           on ``scan_en``; the check refuses such a copy    hand-off rules
+=========================================  ===============================================  ==================
+
+The mends (6a3bb14): the slot command engine's done pulse comes from its release state, so the count moves at
+the edge where busy falls, and the register reads busy from the cycle that it takes a command; the top's update
+port keeps an update to the segment of a lookup that waits at the head of its port until the lookup is granted;
+the ring crossing decodes its strobe and acknowledge into flops that the crossing resets clear; the hand-off SDC
+is read without freeing the scan enable. Ring answers now start 7 ``ring_clk`` cycles after the request (6
+before), measured on the bench's idle ring.
+
+The bench's ring driver expected the node to take a frame sent on the first ``ring_clk`` edge after
+``ring_rst_n`` rises, which the node, still in reset until the second edge, drops. ``test=resets`` met that
+case once the longer answer moved its frames (a pass-through frame reported lost), and the driver now expects
+the drop, which the interface specification states. The B0 design's bench takes at most 12 runs, so the two new
+cases run inside ``test=ring`` and ``test=ordering`` (eef0ac9).
+
+The partitions
+--------------
+
+Both ran side by side from 18:40.
+
+==========  ==============================  ==============================
+step        l2p_bank                        l2p_update
+==========  ==============================  ==============================
+to GDS      18:40 to 20:41 (2 h 1 min)      18:42 to 20:26 (1 h 44 min)
+views       20:41 to 20:59                  20:26 to 20:38
+sign-off    20:49 to 21:20                  20:38 to 21:17
+peak, flow  16.4 GB (ECO stage route)       16.2 GB (ECO stage route)
+==========  ==============================  ==============================
+
+Both give SIGNOFF PASS with ``--record``: the bank setup +4.1 ps at SS and hold +9.2 ps at FF, 24.62 mW, 46.8%,
+IR drop 0.61%; the update partition +12.4 and +9.2 ps, 4.32 mW, 50.9%, 0.16%. These equal r27's figures, which
+came from another machine at eight threads. The partitions' sign-off ran their function checks, which simulate
+the whole map engine, on the top RTL of 6a3bb14; the top's later changes (below) are not in those runs.
+
+The top
+-------
+
+=========  =========  ==========  ===========  ================================================================
+RTL        stage      WNS         TNS          worst endpoint and cause
+=========  =========  ==========  ===========  ================================================================
+6a3bb14    groute     -33.0 ps    -502 ps      ``u_update/req_valid`` from ``part_req_data[20]`` through the
+                                               lookup compare beside the lock compare (-32.3 ps)
+ca2ef5d    tree       -72.7 ps    -3,040 ps    ``u_update/req_valid`` through the lock compare
+ca2ef5d    groute     -69.9 ps    -578 ps      the same, then the lookup hold's flop through the grant (-42.8)
+ded0028    tree       -20.5 ps    -55 ps
+ded0028    groute     -47.5 ps    -207 ps      ``u_bank2/rd_grant`` (-46.2), the lock match flops from the
+                                               input ports (-36.2 at worst)
+=========  =========  ==========  ===========  ================================================================
+
+The update partition's ``req_valid`` has a setup constraint of 262 ps in its view, since it enables the request
+registers inside, and the lock compare of the top's port register (three 20-bit compares) reached it through
+seven gates. ca2ef5d put the lookup match into a flop; ded0028 registers every lock's and lookup's
+equality with the segment that the port register holds in the next cycle, using the lock segments' next values
+that the fill and slot command engines now give out, so ``part_req_valid`` is an AND-OR of flops. The bench
+gives the same figures on all three RTL versions (the lock chain case 88 cycles, ``update_interval_max`` 36).
