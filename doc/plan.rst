@@ -688,7 +688,7 @@ previous update's writes on the port   2 to 17             2 to 3              b
 this update's 16 group reads           18 to 33            4 to 19             none (buffer)
 search, one group a cycle              about 24 to 39      about 10 to 25      behind the repack
                                                                                pointer
-decision, handoff, next acceptance     41                  31                  36
+decision, handoff, next acceptance     41                  31                  38
 limit (3 cycles per group)             48                  48                  48
 =====================================  ==================  ==================  ==================
 
@@ -697,9 +697,9 @@ interval measured over 200 phases of random latency) and are bound by the
 engine port: the previous update's 16 writes and this update's 16 reads take
 32 cycles, and the exposed read latency and the two-stage decision add 9. The
 back-to-back column is the longest interval at the top's ports in
-``test=update_interval``, whose random updates of at most 16 LBAs to one
-segment of 40 to 64 extents, and over three segments of one bank, are offered
-back to back (r28). The worst case is therefore 41 cycles, or 2.6 per group.
+``test=update_interval``, whose random updates to one segment of 40 to 64
+extents, and over three segments of one bank, are offered back to back: 36 to
+38 over the sign-off runs of r28. The worst case is therefore 41 cycles, or 2.6 per group.
 
 At EPG 8 the same RTL measures 25, 23 and 23 cycles against a limit of 24, so
 the group 0 edit would miss by one cycle at that size. We build at EPG 4.

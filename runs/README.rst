@@ -67,4 +67,10 @@ r27  1a4710b  l2p_update  signoff    +0.0124  0       +9.2   0         0    823 
 r27  1a4710b  l2p_top     groute     -0.1593  -2.140  +0.1   0         --   --         update partition's flops clocked 160 ps early, stopped
 r27  c4cc2b0  l2p_top     groute     -0.0649  -0.264  +3.4   0         --   --         flops levelled; derated views on loops and req_valid, stopped
 r27  5996031  l2p_top     groute     -0.0319  -0.919  +3.0   0         --   --         views with the data path's derate alone; next: route and ECO
+r28  6a3bb14  all         bench      --       --      --     --        --   --         four faults, each test failing before its mend (see r28)
+r28  5d6dc31  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878        new machine, four threads, 22,013 placed, 46.8%, PASS
+r28  5d6dc31  l2p_update  signoff    +0.0124  0       +9.2   0         0    823        new machine, four threads, 30,796 placed, 50.9%, PASS
+r28  6a3bb14  l2p_top     groute     -0.0330  -0.502  +6.0   0         --   --         lookup compare beside the lock compare into req_valid
+r28  ca2ef5d  l2p_top     groute     -0.0699  -0.578  +8.7   0         --   --         lock compare into req_valid, stopped
+r28  ded0028  l2p_top     groute     -0.0475  -0.207  +6.0   0         --   --         compares registered; rd_grant, lock match flops
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

@@ -78,3 +78,39 @@ seven gates. ca2ef5d put the lookup match into a flop; ded0028 registers every l
 equality with the segment that the port register holds in the next cycle, using the lock segments' next values
 that the fill and slot command engines now give out, so ``part_req_valid`` is an AND-OR of flops. The bench
 gives the same figures on all three RTL versions (the lock chain case 88 cycles, ``update_interval_max`` 36).
+
+The top on ded0028 was routed from 22:13 to 22:55 (41.6 min, 19.7 GB at most, 0 markers after the passes).
+
+B0: ECO 1 again
+---------------
+
+With 733b6be, which leaves the nets of the copied gates to the placement estimate, ECO 1's repair read -188.5 ps
+before and +5.7 ps after it (142 cells added, 0 moved, 5 resized, 130 removed), and every net was routed again
+to 0 markers. The finish then read -21.5 ps at SS, from ``cover_mismatch`` into ``u_back.removed_q[6]`` through
+A0's ``_23755_``, an AO21x1 that now drives 15.2 fF at 235 ps of slew. The routed B0 database now goes through
+the level's own ECO stage (a36d00e), as A0's did: 159 Vt swaps, 28 cells for slew and hold, every net routed
+again to 0 markers. Setup +8.4 ps at SS and hold +9.3 ps at FF at the finish.
+
+That stage was started by hand in the B0 tree with the rules' own commands, since the stamp of the ECO script's
+stage had changed with its output's name alone, and the database was renamed to the new stage's file.
+
+The sign-off of ``l2p_update_b0`` fails::
+
+   FAIL  equiv    fail registers: 54 of 6681 registers' next states differ from the synthesised netlist:
+                  u_back.first_group[2], u_back.first_group[4], u_back.inserted_q[0], u_back.inserted_q[1],
+                  u_back.keep_left_q and 49 more
+   FAIL  rtl      fail registers: 125 of 6725 registers' next states differ from the RTL
+   FAIL  gatesim  test=superblock: update WRITE lba 0776e044c len_m1 99: status 0, expected 2
+   PASS  goals    cells_added 170 (at most 300), cells_moved 2 (at most 300)
+   SIGNOFF FAIL l2p_update_b0 (not signed off): 25 passed; failed: gatesim, equiv, rtl
+
+Every other check passes, with setup +8.4 ps and hold +9.3 ps, 4.33 mW. The patched layout does not carry ECO 1.
+The failing registers are those of the changed cones, and one beside them (``first_group[4]``). The cause has
+been reasoned from the script and not yet shown on a net: the script maps each net of the B0 cones onto an A0
+net with the same 4,096-pattern simulation word. Its leaves tie their bits to common bits, so that wide compares
+are exercised, but a merge's add (base plus length equal to the new PPA) then holds only in patterns where
+nearly every bit is tied, and there the superblock bits are equal as well. A B0 net that adds the superblock
+term would read like its A0 net without it, and the change would be mapped onto the old logic. The matches are
+not proved before the layout is changed. This is open: the matches need patterns that separate the superblock
+bits from the bits below them, or a proof of each match, and the patched netlist needs an equivalence check
+before its layout.

@@ -2,7 +2,7 @@ name,figure,value
 l2p_bank,bench_groups_per_segment,16
 l2p_bank,bench_lookup_latency_max,8
 l2p_bank,bench_lookups_per_cycle_random,1.76
-l2p_bank,bench_update_interval_max,32
+l2p_bank,bench_update_interval_max,38
 l2p_bank,bench_workload_cycles,2400
 l2p_bank,bench_workload_lookups,4800
 l2p_bank,bench_workload_updates,50
@@ -44,7 +44,7 @@ l2p_top,wire_length_um,834188
 l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lookup_latency_max,8
 l2p_update,bench_lookups_per_cycle_random,1.76
-l2p_update,bench_update_interval_max,32
+l2p_update,bench_update_interval_max,38
 l2p_update,bench_workload_cycles,2400
 l2p_update,bench_workload_lookups,4800
 l2p_update,bench_workload_updates,50
@@ -60,3 +60,23 @@ l2p_update,setup_slack_ns,0.012429
 l2p_update,synth_cells,23927
 l2p_update,timed_endpoints,28002
 l2p_update,wire_length_um,326224
+l2p_update_b0,bench_groups_per_segment,16
+l2p_update_b0,bench_lock_chain_wait_max,98
+l2p_update_b0,bench_lookup_latency_max,8
+l2p_update_b0,bench_lookups_per_cycle_random,1.76
+l2p_update_b0,bench_update_interval_max,36
+l2p_update_b0,bench_workload_cycles,2400
+l2p_update_b0,bench_workload_lookups,4800
+l2p_update_b0,bench_workload_updates,50
+l2p_update_b0,cell_area_um2,5140.88
+l2p_update_b0,core_area_um2,10165.9
+l2p_update_b0,die_area_um2,10165.9
+l2p_update_b0,excepted_endpoints,0
+l2p_update_b0,exceptions,2
+l2p_update_b0,hold_slack_ns,0.009319
+l2p_update_b0,period_ns,1.111
+l2p_update_b0,power_mw,4.32865
+l2p_update_b0,setup_slack_ns,0.008365
+l2p_update_b0,synth_cells,24220
+l2p_update_b0,timed_endpoints,28002
+l2p_update_b0,wire_length_um,331787

@@ -17,31 +17,34 @@ update partition at the spine's south end, wide interfaces on the north edge.
 
 ## Targets
 
-The partitions' figures come from r27's clean `make signoff` (1a4710b), each
-SIGNOFF PASS with `--record` (runs/signoff.csv). The top's come from r23
-(e177610), its last full sign-off, on r20's and r21's partitions; r27's top
-is being built again after two fixes found at global route
-(runs/r27_clean_signoff.rst). B0 has passed its function checks
-(r26); its layouts are not signed off yet.
+The partitions' figures come from r28 (runs/r28_port_fixes.rst), each SIGNOFF
+PASS with `--record` from a clean clone of 5d6dc31 (runs/signoff.csv), with the
+same slack, power and utilization as r27 on another machine. The top's come
+from r23 (e177610), its last full sign-off, on r20's and r21's partitions and
+on RTL before the port fixes of 6a3bb14 and ded0028; the top on the current
+RTL has been routed (r28) and is not signed off. B0's function checks pass on
+the current RTL (r28); ECO 1's layout fails its equivalence checks (r28), and
+ECO 2 has not been laid out.
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
 | lookups per cycle, spread over the banks, updates at one per 3 cycles per group, no lock waits | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | r14 | 2.0, r26 |
 | lookup latency, no conflict | <= 9 cycles | 8 | r14 | 8, r26 |
-| update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 at the ports) | unit runs, r28 | 2.6 |
+| lookup behind updates to its segment, offered back to back | commits of at most two updates | 88 cycles (200 updates) | r28 | passes, r28 |
+| update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 to 38 at the ports) | unit runs, r28 | 2.6 |
 | coverage, lines and branches | >= 90% | 100/100% at every level | r13 | passes, r26 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
-| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r27 | A0's bank |
-| update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r27 | not built |
+| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r28 | A0's bank |
+| update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r28 | ECO 1: +8.4 ps / +9.3 ps, equivalence fails (r28) |
 | top setup at SS / hold at FF | >= 0 | +2.2 ps / +9.2 ps | r23 | not built |
 | flat timing across the levels | >= 0 | func +11.0 ps setup at SS, +3.3 ps hold at FF; shift +154.4 / +3.3 ps | r23 | not built |
-| DRC, LVS, routing, antennas | clean | clean at every level | r27 (partitions), r23 | not built |
+| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r23 | ECO 1 clean (r28) |
 | SLVT share | <= 28% | bank 13.2%, update 7.2%, top 7.4% | r23 | not built |
-| utilization | 46% bank, 50% update | 46.8%, 50.9% | r27 | not built |
+| utilization | 46% bank, 50% update | 46.8%, 50.9% | r28 | ECO 1: 50.9% |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
 | die | near 2:1, <= 143,600 um2 | 538.65 x 266.49 um (2.02) | r23 | frozen |
-| static IR drop | 2% partitions, 1% top | bank 0.68%, update 0.19%, top 0.51% | r20, r21, r23 | not built |
-| ECO cells added or moved | <= 300 each | | | ECO 1: 80 added, 0 moved, 130 removed, routed to 0 markers (r27; its timing is being redone) |
+| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16%, top 0.51% | r28, r23 | ECO 1: 0.16% |
+| ECO cells added or moved | <= 300 each | | | ECO 1: 170 added, 2 moved (r28) |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
 macro path is an estimate.
@@ -51,42 +54,39 @@ macro path is an estimate.
 Closed:
 - specification, plan, review table, Murphi models, RTL, the top-level bench
   with its reference model, coverage and mutants in CI
-- SIGNOFF PASS at every level in full runs with `--record` (r20, r21, r23), and
-  the own checks (scan shift through every chain, four-state simulation, flat
-  timing in both modes at SS and FF, outline targets); both partitions again
-  from a clean checkout of the fixed flow (r27), whose tree stage wrote the
-  same databases in four runs
-- a repeatable top (r25): the tree stage no longer mirrors cells
-  (`optimize_mirroring`, whose order came from a hash table of net addresses),
-  and two runs of the tree and global-route stages gave the same databases
-- the ECO stage routes every net again after its edits, which gave 0 markers
-  on r24's layout where the in-place route stopped at 260 (r25), and it fails
-  when markers remain; its repairs see the extracted wires
-- the partitions' views carry their on-chip derates at the inputs (r25)
-- the B0 patches, bench runs and broken copies, and the B0 function sign-off
-  at both levels (r26)
+- the four port and register faults of r28, each with a test that fails on the
+  RTL before its mend: the 0x28 done count (command poll case of
+  `test=ring`), lookups behind chained updates (lock chain case of
+  `test=ordering`), the ring crossing under reset clears at skewed times
+  (`make cdc-reset`, event-driven), and the hand-off SDC's case analysis
+  (checked in the hand-off rules); the top's `ring_rst_n` crossing waiver
+  lists its targets
+- SIGNOFF PASS of both partitions with `--record` on a new machine (r28),
+  equal to r27's; the top's last full sign-off is r23's, with the own checks
+  (scan shift through every chain, four-state simulation, flat timing in both
+  modes at SS and FF, outline targets) on r20 to r23's layouts
+- the top's function sign-off (bench, coverage, all 30 mutants caught) on the
+  current RTL, A0 and B0 (r28)
+- the ECO stage routes every net again after its edits, and the B0 ECOs' routed
+  databases go through it (r28)
 
 Open:
-- the top at the fixed flow (r27): its tree stage now levels each partition's
-  flops with the top's registers and keeps the clock cells from the repairs,
-  and the views carry only the data path's derate at each input (the clock
-  tree's share, which flat timing credits on loops through one copy, is left
-  to flat timing and the ECO's margins); its third build reached global route
-  at -31.9 ps (r24's came to its ECO stage at -27 ps and left it at +9.8), and
-  its detailed route, ECO stage and sign-off are next; until then the top is
-  signed off only on r22's layout (r23)
-- the ECO stage has ended with 0 markers on r24's layout (r25); its run on
-  r22's was lost with the machine
+- the top on the current RTL (ded0028): routed with 0 markers; its ECO stage
+  read -32.7 ps on extracted wires and -24.7 ps after 1,317 Vt swaps (r28),
+  and its finish and sign-off are next. The worst paths at global route were
+  `u_bank2/rd_grant` (-46.2 ps) and the update port's new match flops from the
+  input ports (-36.2 ps)
+- ECO 1's layout fails equivalence (54 registers), the RTL check and gate
+  simulation (r28): the script's net matches by simulation are not proved,
+  and the record gives the reasoned cause; ECO 2, the hand-off of both
+  steppings and the release wait for it and for the top
+- the partitions' r28 sign-off ran its function checks on the top RTL of
+  6a3bb14, before the update port's registered compares
 - the top ECO's partition margins (40 ps setup, 15 ps hold) stay as set from
-  r22's underated views
-- B0: ECO 1 changes 62 register inputs (80 cells added, none moved, 130
-  removed) and routes every net again to 0 markers, but its repair read A0's
-  wires over the shared drivers' new loads and the finish stage read -230.6 ps
-  (r27); the script now leaves those nets to the estimate and has to run
-  again, then ECO 1's sign-off; ECO 2 waits for the top's A0 database;
-  hand-off of both steppings and the release
-- the top's 4,953 hold buffers stay, most on input ports at 0 ps minimum delay
-  (r25); the top's IR figure has ideal supplies at its M7 pins
+  r22's underated views; the ECO stage's robustness on r22's layout was lost
+  with a machine
+- the top's hold buffers, most on input ports at 0 ps minimum delay (r25); the
+  top's IR figure has ideal supplies at its M7 pins
 - five surviving mutants that no port shows (r05), the update partition's
   cell count (24,000 against 21,000), and 17 flops with an asynchronous reset
   outside the scan chains, since no ASAP7 scan flop has one
@@ -100,7 +100,7 @@ pictures, and rumur for the models. The ASAP7 platform is read where it lies
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: function sign-off at every level, the bank through global placement with its floorplan check and its deliberate failure, and `signoff run --early` at every level |
+| `make test` | the CI checks: function sign-off at every level, the ring crossing's event-driven reset bench (`make cdc-reset`), the bank through global placement with its floorplan check and its deliberate failure, and `signoff run --early` at every level |
 | `make signoff` | every level to GDS, A0 and then B0, `signoff run` at each, then the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make place-LEVEL` ... `final-LEVEL` | one level's flow into build/LEVEL |
 | `make eco-l2p_update`, `eco-l2p_top` | a B0 ECO on the level's routed A0 database, into build/LEVEL_b0 |
@@ -111,10 +111,10 @@ pictures, and rumur for the models. The ASAP7 platform is read where it lies
 
 `build` may be a link to a scratch folder. Stages are stamped with the md5 of
 their inputs, so a fresh checkout rebuilds only what changed in content. A
-full `make signoff` takes about six hours on 15 cores (r24). In r27 the bank
-took 2 h 15 min to GDS and 45 min of sign-off (peaks 16.4 GB and 10.8 GB), the
-update partition 1 h 55 min and 39 min (16.4 GB and 9.1 GB), side by side; the
-top's detailed route took up to 20 GB in r24.
+full `make signoff` takes about six hours on 15 cores (r24). In r28 the bank
+took 2 h 1 min to GDS and 31 min of sign-off (16.4 GB at most), the update
+partition 1 h 44 min and 39 min (16.2 GB), side by side at four threads each;
+the top's detailed route took 42 min and 19.7 GB.
 
 Folders: rtl/, tb/ (bench and reference model), eco/ (B0 patches and ECO
 script), model/, constraints/, flow/, scripts/ (own checks), designs/ and
