@@ -147,6 +147,9 @@ proc eco_remove_buffer_pairs {margin paths distance} {
       set second [sta::sta_to_db_inst $inst]
       set net [[sta::sta_to_db_pin $driver_pin] getNet]
       if {$net ne [[sta::sta_to_db_pin $pin] getNet]} continue
+      # Paths from input ports start at a register's clock, so they pass the clock buffers, which the tree stage
+      # keeps from every repair (the top's ECO stage stopped on ODB-0370 at u_bank2_clk_driver, r28).
+      if {[$first isDoNotTouch] || [$second isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
       set loads 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
