@@ -80,7 +80,9 @@ module l2p_top_update_port
   logic [1:0]           lookup_hit;
 
   assign held_segment = part_req_data[LBA_W-1:OFFSET_W];
-  assign held_segment_next = transfer ? upd_req_data[LBA_W-1:OFFSET_W] : held_segment;
+  // While the register is empty it holds only what it takes next, so the
+  // select needs ready_q alone and not the request valid, which arrives late.
+  assign held_segment_next = ready_q ? upd_req_data[LBA_W-1:OFFSET_W] : held_segment;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LOCKS; i++) begin
