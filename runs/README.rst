@@ -73,4 +73,5 @@ r28  5d6dc31  l2p_update  signoff    +0.0124  0       +9.2   0         0    823 
 r28  6a3bb14  l2p_top     groute     -0.0330  -0.502  +6.0   0         --   --         lookup compare beside the lock compare into req_valid
 r28  ca2ef5d  l2p_top     groute     -0.0699  -0.578  +8.7   0         --   --         lock compare into req_valid, stopped
 r28  ded0028  l2p_top     groute     -0.0475  -0.207  +6.0   0         --   --         compares registered; rd_grant, lock match flops
+r28  ac526f8  l2p_top     finish     -0.0248  -0.063  +3.9   0         --   --         routed, ECO stage; match flops from upd_req_valid, rd_grant; not signed off
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

@@ -80,6 +80,28 @@ that the fill and slot command engines now give out, so ``part_req_valid`` is an
 gives the same figures on all three RTL versions (the lock chain case 88 cycles, ``update_interval_max`` 36).
 
 The top on ded0028 was routed from 22:13 to 22:55 (41.6 min, 19.7 GB at most, 0 markers after the passes).
+Its ECO stage stopped on ODB-0370 at its buffer-pair step: a path from an input port passed
+``u_bank2_clk_delay_1`` and ``u_bank2_clk_driver``, the buffers ahead of a bank's clock pin that the tree stage
+keeps (c4cc2b0). Pairs on clock nets or with a kept cell are now left alone (ac526f8), and the stage was run
+again with the flow's own commands, since the changed script's stamp would also have sent make back through the
+partitions' ECO stages, which never remove buffer pairs. On extracted wires it read -32.7 ps (TNS -273 ps),
+-24.7 ps after 1,317 Vt swaps, added 254 cells (164 of them delay buffers on the clock pins of early port
+registers), and routed every net again to 0 markers. The finish reads::
+
+   worst slack max -24.8 ps   tns -63.4 ps   worst slack min +3.9 ps      (SS setup, FF hold)
+
+   u_update_port.lock_match[0]$_DFF_P_/D   -29.0   from upd_req_valid (input port, 550 ps)
+   u_bank2/rd_grant                        -24.8
+   u_update_port.lock_match[1]$_DFF_P_/D   -23.0
+   u_update_port.lookup_match[1]$_DFF_P_/D -10.7
+   u_update_port.lock_match[2]$_DFF_P_/D    -5.7
+   u_bank0/rd_grant                         -0.5
+
+The match flops took their segment through a select by the port's transfer, so the request valid, which
+arrives 550 ps into the cycle, reached them, and they are clocked 117 ps ahead of the ports' reference
+register (686.2 against 803.5 ps). While the port register is empty it holds only what it takes next, so the
+select now uses the register's ready flop alone (f991035, on the bench only: the top has not been laid out on
+it). ``u_bank2/rd_grant`` stays: it was -46.2 ps at global route. The top was not signed off in r28.
 
 B0: ECO 1 again
 ---------------
