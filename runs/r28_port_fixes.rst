@@ -32,6 +32,11 @@ the ring crossing decodes its strobe and acknowledge into flops that the crossin
 is read without freeing the scan enable. Ring answers now start 7 ``ring_clk`` cycles after the request (6
 before), measured on the bench's idle ring.
 
+``flow/handoff_sdc.tcl`` was run on r28's routed bank for both modes, outside make. The func SDC now holds
+``set_case_analysis 0 [get_ports {scan_en}]`` and the shift SDC holds 1, and the two files differ in 4,634
+lines where they differed only in the clock period before. ``check_handoff_sdc.py`` passed on both and
+failed on the func file with that line taken out. ``make handoff`` was not run in r28.
+
 The bench's ring driver expected the node to take a frame sent on the first ``ring_clk`` edge after
 ``ring_rst_n`` rises, which the node, still in reset until the second edge, drops. ``test=resets`` met that
 case once the longer answer moved its frames (a pass-through frame reported lost), and the driver now expects

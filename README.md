@@ -22,7 +22,7 @@ PASS with `--record` from a clean clone of 5d6dc31 (runs/signoff.csv), with the
 same slack, power and utilization as r27 on another machine. The top's come
 from r23 (e177610), its last full sign-off, on r20's and r21's partitions and
 on RTL before the port fixes of 6a3bb14 and ded0028; the top on the current
-RTL has been routed (r28) and is not signed off. B0's function checks pass on
+RTL has been routed once (r28) and is not signed off. B0's function checks pass on
 the current RTL (r28); ECO 1's layout fails its equivalence checks (r28), and
 ECO 2 has not been laid out.
 
@@ -71,11 +71,12 @@ Closed:
   databases go through it (r28)
 
 Open:
-- the top on the current RTL (ded0028): routed with 0 markers; its ECO stage
-  read -32.7 ps on extracted wires and -24.7 ps after 1,317 Vt swaps (r28),
-  and its finish and sign-off are next. The worst paths at global route were
-  `u_bank2/rd_grant` (-46.2 ps) and the update port's new match flops from the
-  input ports (-36.2 ps)
+- the top: on ded0028 it was routed, went through the ECO stage and reads
+  -24.8 ps of setup at SS and +3.9 ps of hold at its finish (r28), worst into
+  the update port's match flops from `upd_req_valid` and into
+  `u_bank2/rd_grant`. f991035 takes the request valid out of the match flops'
+  select; the top has not been laid out on it, and is not signed off on the
+  current RTL (its last sign-off is r23's)
 - ECO 1's layout fails equivalence (54 registers), the RTL check and gate
   simulation (r28): the script's net matches by simulation are not proved,
   and the record gives the reasoned cause; ECO 2, the hand-off of both
