@@ -60,13 +60,14 @@ Closed:
   `test=ordering`), the ring crossing under reset clears at skewed times
   (`make cdc-reset`, event-driven), and the hand-off SDC's case analysis
   (checked in the hand-off rules); the top's `ring_rst_n` crossing waiver
-  lists its targets
+  lists its targets, which no top sign-off has read yet
 - SIGNOFF PASS of both partitions with `--record` on a new machine (r28),
   equal to r27's; the top's last full sign-off is r23's, with the own checks
   (scan shift through every chain, four-state simulation, flat timing in both
   modes at SS and FF, outline targets) on r20 to r23's layouts
-- the top's function sign-off (bench, coverage, all 30 mutants caught) on the
-  current RTL, A0 and B0 (r28)
+- the top's function sign-off (bench, coverage, all 30 mutants caught), A0
+  and B0, on ded0028 (r28); on f991035, the last RTL change, `make
+  bench-epg4` passes all ten runs
 - the ECO stage routes every net again after its edits, and the B0 ECOs' routed
   databases go through it (r28)
 
