@@ -66,8 +66,7 @@ Closed:
   (scan shift through every chain, four-state simulation, flat timing in both
   modes at SS and FF, outline targets) on r20 to r23's layouts
 - the top's function sign-off (bench, coverage, all 30 mutants caught), A0
-  and B0, on ded0028 (r28); on f991035, the last RTL change, `make
-  bench-epg4` passes all ten runs
+  and B0, on f991035, the last RTL change (r28)
 - the ECO stage routes every net again after its edits, and the B0 ECOs' routed
   databases go through it (r28)
 
