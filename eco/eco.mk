@@ -135,7 +135,7 @@ b0-synth-l2p_update b0-synth-l2p_top: $(B0_TREE)/ready
 # ECO STAGES
 # Each ECO script runs on its level's routed A0 database and netlist, and on the B0 netlist.
 B0_ECO_INPUTS = build/$(1)/6_final.odb build/$(1)/1_synth.v build/$(1)/final.spef build/$(1)/reports/scan_chains.txt \
-	build/$(1)_b0/1_synth.v eco/eco_b0.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/route_markers.tcl \
+	build/$(1)_b0/1_synth.v eco/eco_b0.tcl eco/eco_proof.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/route_markers.tcl \
 	$(wildcard constraints/*.sdc constraints/$(1)/*)
 
 .PRECIOUS: build/%_b0/eco.md5 build/%_b0/5_2_route.odb build/%_b0/5_3_eco.odb build/%_b0/6_final.odb build/%_b0/6_final.gds

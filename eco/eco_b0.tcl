@@ -61,15 +61,31 @@ proc load_netlist {netlist file} {
   set design(cells) [read_netlist $file]
   set design(drivers) {}
   set design(word) {}
+  set design(sid) {}
   set design(renamed) {}
+  set design(loads) {}
   dict for {name cell} $design(cells) {
     lassign $cell master pins
     dict for {pin net} $pins {
       if {[dict exists $::functions $master $pin] || $pin in {QN GCLK}} {
         dict set design(drivers) $net [list $name $pin]
+      } else {
+        dict lappend design(loads) $net [list $name $pin]
       }
     }
   }
+  set design(outputs) {}
+  set channel [open $file]
+  foreach {-> msb lsb port} [regexp -all -inline -line {^\s*output (?:\[(\d+):(\d+)\] )?\\?(\S+?)\s*;} [read $channel]] {
+    if {$msb eq ""} {
+      lappend design(outputs) $port
+    } else {
+      for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        lappend design(outputs) "$port\[$bit\]"
+      }
+    }
+  }
+  close $channel
 }
 
 # Yosys leaves a few registers without a name of their own, numbered differently in each netlist; they are
@@ -248,14 +264,37 @@ proc b0_register_cell {name} {
   }
   error "$::eco_label: no B0 register $name"
 }
+# Register inputs whose words differ are changed. Those whose words agree are claimed unchanged, and each claim
+# is proved below (eco/eco_proof.tcl); an input whose claim fails is changed too.
 set changed {}
+set unchanged {}
 dict for {input word} $b0_inputs {
   regexp {^(.*)/\w+$} $input -> register
   if {$register in $new_registers || $word != [dict get $a0_inputs $input]} {
     lappend changed $input
+  } else {
+    lappend unchanged $input
   }
 }
-puts "$eco_label: [llength $new_registers] new registers, [llength $changed] register inputs changed: [join $changed {, }]"
+puts "$eco_label: [llength $new_registers] new registers, [llength $changed] register inputs changed by simulation: [join $changed {, }]"
+
+# The net of each register input, by register name and pin.
+proc register_input_nets {netlist} {
+  upvar #0 $netlist design
+  set nets {}
+  dict for {name cell} $design(cells) {
+    lassign $cell master pins
+    if {![is_register $master]} continue
+    dict for {pin net} $pins {
+      if {$pin ni {CLK QN GCLK}} {
+        dict set nets [register_name $netlist $name]/$pin $net
+      }
+    }
+  }
+  return $nets
+}
+set a0_input_nets [register_input_nets a0]
+set b0_input_nets [register_input_nets b0]
 
 # A0 NETS BY VALUE
 # An A0 net reaches the database through its driver, whose name the layout keeps where the flow left the gate.
@@ -347,7 +386,370 @@ foreach name $new_registers {
 
 # NEW CONE
 # Each B0 net of the changed registers' fan-in is an A0 net of the same value where the database has one, a
-# port or register output, or else a copy of its B0 gate.
+# port or register output, or else a copy of its B0 gate. The plan is made first, without touching the database;
+# each A0 net that it takes, and each register input that it leaves alone, is then proved (eco/eco_proof.tcl).
+# A refused A0 net is not offered again and an unproved input joins the changed ones, and the plan is made again,
+# until every claim of the last plan is proved.
+source eco/eco_proof.tcl
+
+proc db_has_inst {name} {
+  return [expr {[$::block findInst [db_name $name]] ne "NULL"}]
+}
+
+# Output pins of a combinational cell are the pins with a function; the others are its inputs.
+proc cell_inputs {master pins} {
+  set inputs {}
+  dict for {pin net} $pins {
+    if {![dict exists $::functions $master $pin]} {
+      dict set inputs $pin $net
+    }
+  }
+  return $inputs
+}
+
+proc plan_net {net} {
+  global plan
+  if {[dict exists $plan $net]} return
+  set word [net_word b0 $net]
+  if {[dict exists $::a0_nets $word]} {
+    foreach a0_net [dict get $::a0_nets $word] {
+      if {[dict exists $::refused [list $net $a0_net]] || [dict exists $::cut_affected $a0_net]} continue
+      lassign [dict get $::a0(drivers) $a0_net] name pin
+      if {[db_has_inst [register_name a0 $name]]} {
+        dict set plan $net [list match $a0_net]
+        return
+      }
+    }
+  }
+  if {![dict exists $::b0(drivers) $net]} {
+    dict set plan $net port
+    return
+  }
+  lassign [dict get $::b0(drivers) $net] name pin
+  lassign [dict get $::b0(cells) $name] master pins
+  if {[is_register $master]} {
+    dict set plan $net register
+    return
+  }
+  dict set plan $net copy
+  dict for {input input_net} [cell_inputs $master $pins] {
+    plan_net $input_net
+  }
+}
+
+# CUT POINTS
+# A changed term of a wide decision reaches every register bit behind it, and a copy of B0's logic for each bit
+# costs a gate or more a bit. Where one A0 net, given a new driver, makes the register inputs behind it equal to
+# B0's, the patch is that driver alone. Candidates are the A0 nets in the fan-in of the changed inputs. Forcing a
+# candidate to 0 and to 1 in simulation gives the value that each changed input needs from it, and a B0 net with
+# that value on every pattern becomes its driver. Every register input behind a cut is proved through it below.
+proc fanout_of {net} {
+  set nets [dict create $net 1]
+  set inputs {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {![dict exists $::a0(loads) $current]} continue
+    foreach load [dict get $::a0(loads) $current] {
+      lassign $load name pin
+      lassign [dict get $::a0(cells) $name] master pins
+      if {[is_register $master]} {
+        dict set inputs [register_name a0 $name]/$pin 1
+        continue
+      }
+      dict for {output output_net} $pins {
+        if {[dict exists $::functions $master $output] && ![dict exists $nets $output_net]} {
+          dict set nets $output_net 1
+          lappend queue $output_net
+        }
+      }
+    }
+  }
+  return [list $nets $inputs]
+}
+
+proc forced_word {net overrides affected memo_var} {
+  upvar $memo_var memo
+  if {[dict exists $overrides $net]} {
+    return [dict get $overrides $net]
+  }
+  if {![dict exists $affected $net]} {
+    return [net_word a0 $net]
+  }
+  if {[dict exists $memo $net]} {
+    return [dict get $memo $net]
+  }
+  lassign [dict get $::a0(drivers) $net] name pin
+  lassign [dict get $::a0(cells) $name] master pins
+  dict for {input input_net} [cell_inputs $master $pins] {
+    set v($input) [forced_word $input_net $overrides $affected memo]
+  }
+  set word [expr "([dict get $::functions $master $pin]) & \$::all_ones"]
+  dict set memo $net $word
+  return $word
+}
+
+proc comb_fanin {netlist nets} {
+  upvar #0 $netlist design
+  set cone {}
+  set queue $nets
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $cone $net] || ![dict exists $design(drivers) $net]} continue
+    lassign [dict get $design(drivers) $net] name pin
+    lassign [dict get $design(cells) $name] master pins
+    if {[is_register $master]} continue
+    dict set cone $net 1
+    lappend queue {*}[dict values [cell_inputs $master $pins]]
+  }
+  return [dict keys $cone]
+}
+
+set refused {}
+set cuts {}
+set cut_overrides {}
+set cut_affected {}
+set cut_fixed {}
+set open_inputs [lmap input $changed {
+  regexp {^(.*)/\w+$} $input -> register
+  if {$register in $new_registers} continue
+  set input
+}]
+set b0_words {}
+dict for {net driver} $b0(drivers) {
+  set word [net_word b0 $net]
+  if {$word != 0 && $word != $all_ones} {
+    dict lappend b0_words $word $net
+  }
+}
+set rejected_cuts {}
+set cut_trials 0
+file delete -force $build_dir/eco_proof
+
+proc patch_cost {cuts affected inputs} {
+  global plan cut_affected
+  set kept $cut_affected
+  set cut_affected $affected
+  set plan {}
+  foreach driver [dict values $cuts] {
+    plan_net $driver
+  }
+  foreach input $inputs {
+    plan_net [dict get $::b0_input_nets $input]
+  }
+  set cut_affected $kept
+  return [llength [lsearch -all -exact [dict values $plan] copy]]
+}
+
+# The search runs at the top level, on the open inputs; the proof below can open more.
+proc find_cuts {} {
+  uplevel #0 {
+while {[llength $open_inputs]} {
+  set best {}
+  set best_count 0
+  foreach net [comb_fanin a0 [lmap input $open_inputs {dict get $a0_input_nets $input}]] {
+    if {[dict exists $cut_affected $net] || [dict exists $rejected_cuts $net]} continue
+    lassign [dict get $a0(drivers) $net] name pin
+    if {![db_has_inst [register_name a0 $name]]} continue
+    lassign [fanout_of $net] fan_nets fan_inputs
+    set relevant [lmap input $open_inputs {expr {[dict exists $fan_inputs $input] ? $input : [continue]}}]
+    if {[llength $relevant] <= $best_count} continue
+    set affected [dict merge $cut_affected $fan_nets]
+    set memo0 {}
+    set memo1 {}
+    set need0 0
+    set need1 0
+    set fixed {}
+    foreach input $relevant {
+      set input_net [dict get $a0_input_nets $input]
+      set target [dict get $b0_inputs $input]
+      set wrong0 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net 0]] $affected memo0] ^ $target}]
+      set wrong1 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net $all_ones]] $affected memo1] ^ $target}]
+      if {$wrong0 & $wrong1} continue
+      if {($need1 | $wrong0) & ($need0 | $wrong1)} continue
+      set need1 [expr {$need1 | $wrong0}]
+      set need0 [expr {$need0 | $wrong1}]
+      lappend fixed $input
+    }
+    if {[llength $fixed] > $best_count} {
+      set best_count [llength $fixed]
+      set best [list $net $need0 $need1 $fixed $fan_nets $fan_inputs]
+    }
+  }
+  if {!$best_count} break
+  lassign $best net need0 need1 fixed fan_nets fan_inputs
+
+  # The driver: a B0 net with the needed value, smallest plan first, and the first whose cut is proved at every
+  # register input behind it that it claims: simulation alone chose a wrong driver for ECO 1's right merge term.
+  set affected [dict merge $cut_affected $fan_nets]
+  set candidates {}
+  dict for {word b0_nets} $b0_words {
+    if {($word & $need1) != $need1 || ($word & $need0)} continue
+    set memo {}
+    set overrides [dict merge $cut_overrides [list $net $word]]
+    set breaks 0
+    foreach input [dict keys $fan_inputs] {
+      if {[forced_word [dict get $a0_input_nets $input] $overrides $affected memo] != [dict get $b0_inputs $input] \
+        && $input ni $open_inputs} {
+        set breaks 1
+        break
+      }
+    }
+    if {$breaks} continue
+    # Nets of one word are alike to simulation, and only a proof tells them apart. A candidate's cost is the
+    # gates that it adds to the copies for the cuts already taken.
+    foreach b0_net $b0_nets {
+      set base [patch_cost $cuts $affected {}]
+      lappend candidates [list $b0_net $word \
+        [expr {[patch_cost [dict merge $cuts [list $net $b0_net]] $affected {}] - $base}]]
+    }
+    if {[llength $candidates] >= 50} break
+  }
+
+  # The candidate that proves the most changed inputs, less the unchanged ones that it breaks, stands. A changed
+  # input that needs a second cut as well stays open for it, and so does an unchanged input that the cut breaks:
+  # ECO 1's left and right merge terms each break a count that only both together keep.
+  set claimed [lmap input [dict keys $fan_inputs] {
+    expr {$input in $open_inputs && $input ni $fixed ? [continue] : $input}
+  }]
+  set choice {}
+  set choice_score 0
+  set kept_cuts $cuts
+  set kept_affected $cut_affected
+  foreach candidate [lrange [lsort -integer -index 2 $candidates] 0 19] {
+    lassign $candidate driver word copies
+    dict set cuts $net $driver
+    set cut_affected $affected
+    set claims {}
+    set index 0
+    foreach input $claimed {
+      lappend claims [list v[incr index] [dict get $a0_input_nets $input] [dict get $b0_input_nets $input]]
+    }
+    set unproved [prove_claims $claims $build_dir/eco_proof/cut_[dict size $cuts]_[incr cut_trials]]
+    set cuts $kept_cuts
+    set cut_affected $kept_affected
+    set proved {}
+    set broken {}
+    foreach claim $claims input $claimed {
+      if {[lindex $claim 0] ni $unproved} {
+        if {$input in $open_inputs} {
+          lappend proved $input
+        }
+      } elseif {$input ni $open_inputs} {
+        lappend broken $input
+      }
+    }
+    set score [expr {[llength $proved] - [llength $broken]}]
+    puts [format "%s: A0 net %s with B0 net %s as its driver: %d changed inputs proved, %d unchanged ones broken" \
+      $eco_label $net $driver [llength $proved] [llength $broken]]
+    if {$score > $choice_score} {
+      set choice [list {*}$candidate $proved $broken]
+      set choice_score $score
+    }
+  }
+  if {$choice eq ""} {
+    dict set rejected_cuts $net 1
+    continue
+  }
+  lassign $choice driver word choice_copies proved_changed broken
+  foreach input $broken {
+    set unchanged [lsearch -all -inline -not -exact $unchanged $input]
+    lappend changed $input
+    lappend open_inputs $input
+  }
+  dict set cuts $net $driver
+  dict set cut_overrides $net $word
+  set cut_affected $affected
+  set still_open {}
+  foreach input $open_inputs {
+    if {$input in $proved_changed} {
+      lappend cut_fixed $input
+    } else {
+      lappend still_open $input
+    }
+  }
+  puts [format "%s: A0 net %s takes B0 net %s as its driver (%d gates to copy); %d of %d changed inputs proved behind it, %d unchanged ones now open" \
+    $eco_label $net $driver $choice_copies [expr {[llength $open_inputs] - [llength $still_open]}] [llength $open_inputs] [llength $broken]]
+  set open_inputs $still_open
+}
+    set changed [lmap input $changed {expr {$input in $cut_fixed ? [continue] : $input}}]
+    puts "$eco_label: [dict size $cuts] cut points, [llength $cut_fixed] changed inputs proved behind them, [llength $changed] left to copy"
+  }
+}
+find_cuts
+
+set proof_dir $build_dir/eco_proof
+set proved_unchanged 0
+for {set round 1} {1} {incr round} {
+  set plan {}
+  foreach input $changed {
+    plan_net [dict get $b0_input_nets $input]
+  }
+  foreach driver [dict values $cuts] {
+    plan_net $driver
+  }
+  set claims {}
+  set labels {}
+  set matches 0
+  dict for {net decision} $plan {
+    if {[lindex $decision 0] eq "match"} {
+      set label m[incr matches]
+      lappend claims [list $label [lindex $decision 1] $net]
+      dict set labels $label [list match $net [lindex $decision 1]]
+    }
+  }
+  if {!$proved_unchanged} {
+    set index 0
+    foreach input $unchanged {
+      set label u[incr index]
+      lappend claims [list $label [dict get $a0_input_nets $input] [dict get $b0_input_nets $input]]
+      dict set labels $label [list input $input]
+    }
+    set index 0
+    foreach port $a0(outputs) {
+      set label p[incr index]
+      lappend claims [list $label $port $port]
+      dict set labels $label [list port $port]
+    }
+  }
+  set start [clock seconds]
+  set unproved [prove_claims $claims $proof_dir/round$round]
+  set copies [llength [lsearch -all -exact [dict values $plan] copy]]
+  puts [format "%s proof, round %d: %d A0 nets taken, %d gates to copy, %d claims, %d of them by SAT, %d not proved (%d s)" \
+    $eco_label $round $matches $copies [llength $claims] $structural_claims_left [llength $unproved] \
+    [expr {[clock seconds] - $start}]]
+  set proved_unchanged 1
+  set opened {}
+  if {![llength $unproved]} break
+  foreach label $unproved {
+    set what [dict get $labels $label]
+    if {[lindex $what 0] eq "match"} {
+      dict set refused [lrange $what 1 2] 1
+      puts "  refused: B0 net [lindex $what 1] is not A0 net [lindex $what 2]"
+    } elseif {[lindex $what 0] eq "port"} {
+      error "$eco_label proof: output [lindex $what 1] differs from B0, and this script patches register inputs only"
+    } else {
+      set input [lindex $what 1]
+      lappend changed $input
+      lappend opened $input
+      set unchanged [lsearch -all -inline -not -exact $unchanged $input]
+      puts "  changed: register input $input, whose words agreed"
+    }
+  }
+  if {[llength $opened]} {
+    set open_inputs $opened
+    find_cuts
+  }
+  if {$round >= 20} {
+    error "$eco_label proof: claims still fail after $round rounds"
+  }
+}
+puts "$eco_label: [llength $changed] register inputs changed, [llength $unchanged] proved unchanged, [dict size $refused] A0 nets refused"
+# ECO_PROOF_ONLY=1 stops here, before the database changes.
+if {[info exists ::env(ECO_PROOF_ONLY)] && $::env(ECO_PROOF_ONLY)} {
+  exit
+}
+
 set b0_db_nets {}
 set copied 0
 
@@ -356,49 +758,44 @@ proc eco_net {net} {
   if {[dict exists $b0_db_nets $net]} {
     return [dict get $b0_db_nets $net]
   }
-  set word [net_word b0 $net]
-  if {[dict exists $::a0_nets $word]} {
-    foreach a0_net [dict get $::a0_nets $word] {
-      lassign [dict get $a0(drivers) $a0_net] name pin
+  set decision [dict get $::plan $net]
+  switch [lindex $decision 0] {
+    match {
+      lassign [dict get $a0(drivers) [lindex $decision 1]] name pin
       set db_net [db_output_net [register_name a0 $name] $pin]
-      if {$db_net ne ""} {
-        dict set b0_db_nets $net $db_net
-        return $db_net
+    }
+    port {
+      # A net without a driver in the netlist is a port or a partition's output, which the layout keeps by name.
+      set bterm [$block findBTerm $net]
+      set db_net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet [db_name $net]]}]
+      if {$db_net eq "NULL"} {
+        error "$::eco_label: B0 net $net has no driver in the netlist and no net of its name in the database"
       }
     }
-  }
-  # A net without a driver in the netlist is a port or a partition's output, which the layout keeps by name.
-  if {![dict exists $b0(drivers) $net]} {
-    set bterm [$block findBTerm $net]
-    set db_net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet [db_name $net]]}]
-    if {$db_net eq "NULL"} {
-      error "$::eco_label: B0 net $net has no driver in the netlist and no net of its name in the database"
+    register {
+      lassign [dict get $b0(drivers) $net] name pin
+      set db_net [db_output_net [register_name b0 $name] $pin]
+      if {$db_net eq ""} {
+        error "$::eco_label: register [register_name b0 $name] is in neither the database nor the new registers"
+      }
     }
-    dict set b0_db_nets $net $db_net
-    return $db_net
-  }
-  lassign [dict get $b0(drivers) $net] name pin
-  lassign [dict get $b0(cells) $name] master pins
-  if {[is_register $master]} {
-    set db_net [db_output_net [register_name b0 $name] $pin]
-    if {$db_net eq ""} {
-      error "$::eco_label: register [register_name b0 $name] is in neither the database nor the new registers"
+    copy {
+      lassign [dict get $b0(drivers) $net] name pin
+      lassign [dict get $b0(cells) $name] master pins
+      set index [incr copied]
+      set inst [odb::dbInst_create $block [$db findMaster $master] eco_b0_gate_$index]
+      set db_net [odb::dbNet_create $block eco_b0_net_$index]
+      lappend new_insts $inst
+      lappend new_nets $db_net
+      [$inst findITerm $pin] connect $db_net
+      dict set b0_db_nets $net $db_net
+      dict for {input input_net} [cell_inputs $master $pins] {
+        [$inst findITerm $input] connect [eco_net $input_net]
+      }
+      return $db_net
     }
-    dict set b0_db_nets $net $db_net
-    return $db_net
   }
-  set index [incr copied]
-  set inst [odb::dbInst_create $block [$db findMaster $master] eco_b0_gate_$index]
-  set db_net [odb::dbNet_create $block eco_b0_net_$index]
-  lappend new_insts $inst
-  lappend new_nets $db_net
-  [$inst findITerm $pin] connect $db_net
   dict set b0_db_nets $net $db_net
-  dict for {input input_net} $pins {
-    if {$input ne $pin} {
-      [$inst findITerm $input] connect [eco_net $input_net]
-    }
-  }
   return $db_net
 }
 
@@ -412,6 +809,23 @@ global_route -start_incremental
 # REGISTER INPUTS
 set old_nets {}
 set touched_nets {}
+dict for {net driver} $cuts {
+  lassign [dict get $a0(drivers) $net] name pin
+  set old_net [db_output_net [register_name a0 $name] $pin]
+  set new_net [eco_net $driver]
+  if {[llength [$old_net getBTerms]]} {
+    error "$eco_label: cut net [$old_net getName] drives a port"
+  }
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  lappend old_nets $old_net
+  dict set touched_nets [$old_net getName] 1
+  dict set touched_nets [$new_net getName] 1
+}
 foreach input $changed {
   regexp {^(.*)/(\w+)$} $input -> register pin
   set iterm [[$block findInst [db_name $register]] findITerm $pin]
