@@ -847,6 +847,15 @@ GC grant depends on the host request. Written as an if-else on the wait count,
 the same arbitration measured 1,141 cells, so the patch keeps A0's form and
 adds one mask.
 
+The ECO script (``eco/eco_b0.tcl``) builds each patch from the B0 netlist and
+the routed A0 database. Synthesis of the B0 sources restructures far more
+logic than the change, so the script does not copy B0's cones whole. It looks
+for cut points, A0 nets that take a B0 net as their new driver so that every
+register behind them agrees with B0, and copies B0 gates only for the rest.
+Candidates come from random simulation, and every cut, every A0 net taken for
+a B0 net and every register input left alone is proved by a SAT sweep of both
+netlists before the database changes (``eco/eco_proof.tcl``).
+
 Bench runs ``test=superblock`` and ``test=host_wait`` check both rules. The
 reference model has a switch for each rule, off for A0, which the bench
 patches turn on. ``test=host_wait`` takes each lookup's grant cycle from its

@@ -74,4 +74,11 @@ r28  6a3bb14  l2p_top     groute     -0.0330  -0.502  +6.0   0         --   --  
 r28  ca2ef5d  l2p_top     groute     -0.0699  -0.578  +8.7   0         --   --         lock compare into req_valid, stopped
 r28  ded0028  l2p_top     groute     -0.0475  -0.207  +6.0   0         --   --         compares registered; rd_grant, lock match flops
 r28  ac526f8  l2p_top     finish     -0.0248  -0.063  +3.9   0         --   --         routed, ECO stage; match flops from upd_req_valid, rd_grant; not signed off
+r29  9b3eb14  l2p_top     groute     -0.0473  -0.583  -0.8   0         --   --         f991035; rd_grant loop, lock match flops
+r29  9b3eb14  l2p_top     finish     -0.0252  -0.027  +0.2   0         0    4,494      ECO stage 1,596 swaps, 33,587 cells, 71.6%
+r29  9b3eb14  l2p_top     signoff    -0.0252  -0.025  +0.8   0         0    4,494      FAIL: slack, port skew 66.7 ps, levels
+r29  773e823  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878        r28's layout on the current RTL, PASS
+r29  773e823  l2p_update  signoff    +0.0124  0       +9.2   0         0    823        r28's layout on the current RTL, PASS
+r29  773e823  update_b0   finish     +0.0106  0       +8.7   0         0    827        ECO 1 proved: 6 cuts, 135 gates copied
+r29  773e823  update_b0   signoff    +0.0110  0       +10.4  0         0    827        251 added, 7 moved, equiv and rtl pass, PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

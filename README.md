@@ -12,39 +12,39 @@ ring. A0 is the frozen design; B0 adds two ECOs on A0's routed databases
 
 ![routed top](doc/images/l2p_top_route.png)
 
-The routed top (r23): banks 0 and 1 west of the spine, 2 and 3 east of it, the
+The routed top (r29): banks 0 and 1 west of the spine, 2 and 3 east of it, the
 update partition at the spine's south end, wide interfaces on the north edge.
 
 ## Targets
 
-The partitions' figures come from r28 (runs/r28_port_fixes.rst), each SIGNOFF
-PASS with `--record` from a clean clone of 5d6dc31 (runs/signoff.csv), with the
-same slack, power and utilization as r27 on another machine. The top's come
-from r23 (e177610), its last full sign-off, on r20's and r21's partitions and
-on RTL before the port fixes of 6a3bb14 and ded0028; the top on the current
-RTL has been routed once (r28) and is not signed off. B0's function checks pass on
-the current RTL (r28); ECO 1's layout fails its equivalence checks (r28), and
-ECO 2 has not been laid out.
+Figures come from r29 (runs/r29_top_and_eco1.rst) unless the run column says
+otherwise. The partitions are r28's layouts, SIGNOFF PASS again with `--record`
+on the current RTL (runs/signoff.csv). The top was laid out on f991035, the
+last RTL change, and its sign-off fails: setup by 25.2 ps at one endpoint, port
+skew, and the check of levels, which read the partitions' r28 runs and
+predates their r29 runs. ECO 1's layout, built by the proved ECO script of
+773e823, is SIGNOFF PASS. ECO 2 has not been laid out.
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
 | lookups per cycle, spread over the banks, updates at one per 3 cycles per group, no lock waits | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | r14 | 2.0, r26 |
 | lookup latency, no conflict | <= 9 cycles | 8 | r14 | 8, r26 |
-| lookup behind updates to its segment, offered back to back | commits of at most two updates | 88 cycles (200 updates) | r28 | passes, r28 |
+| lookup behind updates to its segment, offered back to back | commits of at most two updates | 88 cycles (200 updates) | r28, r29 | 98 cycles, r29 |
 | update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 to 38 at the ports) | unit runs, r28 | 2.6 |
 | coverage, lines and branches | >= 90% | 100/100% at every level | r13 | passes, r26 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
-| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r28 | A0's bank |
-| update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r28 | ECO 1: +8.4 ps / +9.3 ps, equivalence fails (r28) |
-| top setup at SS / hold at FF | >= 0 | +2.2 ps / +9.2 ps | r23 | not built |
-| flat timing across the levels | >= 0 | func +11.0 ps setup at SS, +3.3 ps hold at FF; shift +154.4 / +3.3 ps | r23 | not built |
-| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r23 | ECO 1 clean (r28) |
-| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 7.4% | r23 | not built |
-| utilization | 46% bank, 50% update | 46.8%, 50.9% | r28 | ECO 1: 50.9% |
+| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r29 | A0's bank |
+| update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r29 | ECO 1: +11.0 ps / +10.4 ps (r29) |
+| top setup at SS / hold at FF | >= 0 | -25.2 ps (`u_bank2/rd_grant`) / +0.8 ps | r29 | not built |
+| top port skew at SS | <= 55.6 ps | 66.7 ps, 155 of 1,463 port registers over | r29 | not built |
+| flat timing across the levels | >= 0 | func +11.0 ps setup at SS, +3.3 ps hold at FF; shift +154.4 / +3.3 ps (r23's top; not run on r29) | r23 | not built |
+| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r29 | ECO 1 clean (r29) |
+| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 7.4% (r23's top; not counted on r29) | r23 | not built |
+| utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r29 | ECO 1: 51.1% (r29) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
 | die | near 2:1, <= 143,600 um2 | 538.65 x 266.49 um (2.02) | r23 | frozen |
-| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16%, top 0.51% | r28, r23 | ECO 1: 0.16% |
-| ECO cells added or moved | <= 300 each | | | ECO 1: 170 added, 2 moved (r28) |
+| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16%, top 0.53% | r29 | ECO 1: 0.16% (r29) |
+| ECO cells added or moved | <= 300 each | | | ECO 1: 251 added, 7 moved (r29) |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
 macro path is an estimate.
@@ -59,35 +59,37 @@ Closed:
   `test=ring`), lookups behind chained updates (lock chain case of
   `test=ordering`), the ring crossing under reset clears at skewed times
   (`make cdc-reset`, event-driven), and the hand-off SDC's case analysis
-  (checked in the hand-off rules); the top's `ring_rst_n` crossing waiver
-  lists its targets, which no top sign-off has read yet
-- SIGNOFF PASS of both partitions with `--record` on a new machine (r28),
-  equal to r27's; the top's last full sign-off is r23's, with the own checks
-  (scan shift through every chain, four-state simulation, flat timing in both
-  modes at SS and FF, outline targets) on r20 to r23's layouts
+  (checked in the hand-off rules); the top's sign-off on r29 passes its
+  crossings check with the `ring_rst_n` waiver's targets
+- SIGNOFF PASS of both partitions with `--record` on the current RTL (r29,
+  r28's layouts, the same figures as r27 and r28)
 - the top's function sign-off (bench, coverage, all 30 mutants caught), A0
-  and B0, on f991035, the last RTL change (r28)
-- the ECO stage routes every net again after its edits, and the B0 ECOs' routed
-  databases go through it (r28)
+  and B0, on f991035 (r28), and again in the top's r29 sign-off, which passes
+  every check but slack, clocks and levels
+- the ECO script proves every A0 net that it takes for a B0 net, every cut
+  point and every register input that it leaves alone, before it changes the
+  database (r29)
+- ECO 1: SIGNOFF PASS of `l2p_update_b0` with `--record` (r29), equivalence
+  and the RTL check included, from A0's routed update partition
 
 Open:
-- the top: on ded0028 it was routed, went through the ECO stage and reads
-  -24.8 ps of setup at SS and +3.9 ps of hold at its finish (r28), worst into
-  the update port's match flops from `upd_req_valid` and into
-  `u_bank2/rd_grant`. f991035 takes the request valid out of the match flops'
-  select; the top has not been laid out on it, and is not signed off on the
-  current RTL (its last sign-off is r23's)
-- ECO 1's layout fails equivalence (54 registers), the RTL check and gate
-  simulation (r28): the script's net matches by simulation are not proved,
-  and the record gives the reasoned cause; ECO 2, the hand-off of both
-  steppings and the release wait for it and for the top
-- the partitions' r28 sign-off ran its function checks on the top RTL of
-  6a3bb14, before the update port's registered compares
+- the top (r29, on f991035) misses setup at SS by 25.2 ps at one endpoint,
+  `u_bank2/rd_grant`, the loop from the bank's `rd_valid` (655 ps after its
+  clock) through the read arbiter and back; it read -46 to -47 ps at global
+  route in r28 and r29 and about -25 ps after the ECO stage both times. Its
+  port skew at SS is 66.7 ps against 55.6 ps: 155 of 1,463 port registers are
+  clocked late, which the ECO stage's port clock step (delay on early
+  registers) does not reach. Its levels check read the partitions' r28 runs;
+  their r29 runs pass, and the top has not been signed off since. Flat timing,
+  scan shift, four-state and outline checks were not run on r29's top
+- ECO 2 has not been laid out. Its patch was planned and proved on r29's top
+  (73 cut points, 174 gates to copy, 4 flops), and the search for its cuts
+  took 1 h 45 min, most of it proving candidates that fail
+- the B0 top, the hand-off of both steppings and the release
 - the top ECO's partition margins (40 ps setup, 15 ps hold) stay as set from
-  r22's underated views; the ECO stage's robustness on r22's layout was lost
-  with a machine
-- the top's hold buffers, most on input ports at 0 ps minimum delay (r25); the
-  top's IR figure has ideal supplies at its M7 pins
+  r22's underated views
+- the top's hold buffers (4,494 on r29), most on input ports at 0 ps minimum
+  delay (r25); the top's IR figure has ideal supplies at its M7 pins
 - five surviving mutants that no port shows (r05), the update partition's
   cell count (24,000 against 21,000), and 17 flops with an asynchronous reset
   outside the scan chains, since no ASAP7 scan flop has one
