@@ -96,6 +96,14 @@ levels check compares the partitions' runs with the RTL that they read, and thei
 both were run again with ``--record`` at 773e823 and pass, with r28's figures. The top was not run again after
 them.
 
+The own checks ran on the top afterwards (``make -k scan-shift-l2p_top four-state check-outline-l2p_top
+flat-timing``). Scan shift, four-state and the outline check pass (SLVT share 6.8%). Flat timing fails at the
+same loop, where it reads less than the views do::
+
+   FAIL func/slow setup WNS -10.6 ps, TNS -10.6 ps, 1 violating endpoints   (u_bank2/rd_valid to the bank's gate)
+   PASS func/fast hold WNS 0.8 ps
+   PASS shift/slow setup WNS 133.5 ps, hold 14.0 ps; shift/fast setup 312.2 ps, hold 0.8 ps
+
 The port registers' clock arrivals spread 155 registers more than 45 ps late of the mean at SS, which the ECO
 stage's port clock step logs and leaves, since it can only delay early registers. r23's top passed the same
 check. The late registers and the rd_grant loop are the top's open items; neither has been worked on in r29.

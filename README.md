@@ -37,9 +37,9 @@ predates their r29 runs. ECO 1's layout, built by the proved ECO script of
 | update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r29 | ECO 1: +11.0 ps / +10.4 ps (r29) |
 | top setup at SS / hold at FF | >= 0 | -25.2 ps (`u_bank2/rd_grant`) / +0.8 ps | r29 | not built |
 | top port skew at SS | <= 55.6 ps | 66.7 ps, 155 of 1,463 port registers over | r29 | not built |
-| flat timing across the levels | >= 0 | func +11.0 ps setup at SS, +3.3 ps hold at FF; shift +154.4 / +3.3 ps (r23's top; not run on r29) | r23 | not built |
+| flat timing across the levels | >= 0 | func -10.6 ps setup at SS (`u_bank2` rd_valid loop, one endpoint), +0.8 ps hold at FF; shift +133.5 / +0.8 ps | r29 | not built |
 | DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r29 | ECO 1 clean (r29) |
-| SLVT share | <= 28% | bank 13.2%, update 7.2%, top 7.4% (r23's top; not counted on r29) | r23 | not built |
+| SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 6.8% (r29) | r23, r29 | not built |
 | utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r29 | ECO 1: 51.1% (r29) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
 | die | near 2:1, <= 143,600 um2 | 538.65 x 266.49 um (2.02) | r23 | frozen |
@@ -80,8 +80,10 @@ Open:
   port skew at SS is 66.7 ps against 55.6 ps: 155 of 1,463 port registers are
   clocked late, which the ECO stage's port clock step (delay on early
   registers) does not reach. Its levels check read the partitions' r28 runs;
-  their r29 runs pass, and the top has not been signed off since. Flat timing,
-  scan shift, four-state and outline checks were not run on r29's top
+  their r29 runs pass, and the top has not been signed off since. Of the own
+  checks on r29's top, flat timing fails at the same loop (-10.6 ps at SS),
+  while scan shift, four-state and the outline check pass; the own checks were
+  not run on ECO 1's layout
 - ECO 2 has not been laid out. Its patch was planned and proved on r29's top
   (73 cut points, 174 gates to copy, 4 flops), and the search for its cuts
   took 1 h 45 min, most of it proving candidates that fail
