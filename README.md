@@ -18,7 +18,8 @@ update partition at the spine's south end, wide interfaces on the north edge.
 ## Targets
 
 Figures come from r29 (runs/r29_top_and_eco1.rst) unless the run column says
-otherwise. The partitions are r28's layouts, SIGNOFF PASS again with `--record`
+otherwise: the top's from 9b3eb14, ECO 1's and the partitions' sign-offs from
+773e823. The partitions are r28's layouts, SIGNOFF PASS again with `--record`
 on the current RTL (runs/signoff.csv). The top was laid out on f991035, the
 last RTL change, and its sign-off fails: setup by 25.2 ps at one endpoint, port
 skew, and the check of levels, which read the partitions' r28 runs and
