@@ -267,10 +267,10 @@ models run under ``make model``.
        every later lookup of its port, waits until the last update of the
        chain has committed, 2,000 cycles for 200 updates.
      - high
-     - While a lookup waits at the head of its port, the top keeps a new
-       update to that segment in its port register until the lookup is
-       granted, so the lookup waits only for the updates that the partition
-       already holds.
+     - While a lookup waits for a lock at the head of its port, and for up to
+       12 cycles after the lock is released, the top keeps a new update to
+       that segment in its port register, so without a bank conflict the
+       lookup waits only for the updates that the partition already holds.
      - ``test=ordering``, its lock chain case (200 updates back to back,
        lookups on both ports)
    * - R19. A reset of one side of the ring crossing can repeat the last command.
@@ -297,3 +297,19 @@ models run under ``make model``.
        busy from that cycle on.
      - ``test=ring``, its command poll case (the clean's write-back held 0 to
        199 cycles against back-to-back polls)
+   * - R21. An update can wait without bound behind lookups to its segment.
+     - R18's first fix held an update for every lookup to its segment that
+       waited at the head of its port, also for one that only lost its bank
+       to the other port. With both ports looking up the segment in every
+       cycle, one head always waits for the bank, and an update was answered
+       only after the lookups stopped, 2,822 to 3,216 cycles after its
+       transfer.
+     - high
+     - A head that only waits for the bank starts no hold. An update waits
+       for a head that waits for a lock, and for up to 12 cycles once the
+       lock is released, or for a head that waits for the bank at the
+       update's transfer, for up to 12 cycles, so lookups offered after an
+       update delay it by at most 12 cycles beyond the locks on its segment.
+     - ``test=ordering``, its update hold case (lookups to the segment on
+       both ports in every cycle, updates offered one at a time), and the
+       lock chain case

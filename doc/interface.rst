@@ -172,10 +172,11 @@ Requests meet in the request crossbar as follows.
   and bids, and it is granted in the cycle where the count has reached 8,
   ahead of a GC lookup to the same bank.
 - A lookup to a locked segment waits at the head of its port, and so does
-  every later lookup of that port. While it waits, a new update to its
-  segment stays in the top's port register, so the lookup waits only for the
-  commits of the updates that the update partition already holds, at most
-  two. With updates to one segment offered back to back, the longest lookup
+  every later lookup of that port. While it waits, and for up to
+  ``UPDATE_HOLD_CYCLES`` (12) cycles after the lock is released, a new update
+  to its segment stays in the top's port register (see Updates). Without a
+  bank conflict the lookup therefore waits only for the commits of the
+  updates that the update partition already holds, at most two. With updates to one segment offered back to back, the longest lookup
   took 88 cycles from its transfer to its response (the lock chain case of
   ``test=ordering`` at EPG 4, r28).
 - A bank whose engine access has waited ``STARVE_CYCLES`` (4) cycles for its
@@ -209,9 +210,20 @@ The top holds one update in its port register, so ``upd_req_ready`` is low
 in the cycle after each transfer, and the update response passes through one
 register. With ``upd_rsp_ready`` low the port takes at most six updates whose
 responses have not been taken (the port register, two in flight, two responses
-queued in the update partition, and the response register). An update to the
-segment of a lookup that waits at the head of its port stays in the port
-register until that lookup is granted.
+queued in the update partition, and the response register). An update waits in the port register for a lookup to its segment that
+waits at the head of its port in two cases, and in each only until that
+lookup is granted or for a bounded time:
+
+- while the lookup waits for a lock, and for up to ``UPDATE_HOLD_CYCLES``
+  (12) cycles after the lock is released;
+- when the lookup waits for the bank in the cycle of the update's transfer,
+  for up to 12 cycles from the transfer.
+
+A lookup that waits for the bank alone, and that came to the head of its
+port after the update's transfer, does not hold the update. Lookups offered
+after an update therefore delay it by at most 12 cycles beyond the locks on
+its segment, and updates offered after a lookup starts to wait delay it only
+while it has lost the bank to the other port for 12 cycles.
 
 An engine access that waits behind lookups on its macro pair is issued at
 most ``STARVE_CYCLES`` + 3 = 7 cycles after it first waits: 4 cycles of

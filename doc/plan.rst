@@ -52,7 +52,9 @@ access while the held one waits for its bank, so the partition's
 bank's ready reaches the update partition in the same cycle (r17's top missed
 that path by 69.3 ps at its tree stage). One bank at a time owns the group
 read bus, and only the owner is granted, so each bank's ``rd_grant`` follows
-its own ``rd_valid`` and ``rd_id`` and a register; ownership passes at the end
+its own ``rd_valid`` and ``rd_id`` and a register. The bus's select is the
+owner register itself, so the grant drives only the bank pins, the bus
+register's load enable and the owner's next value; ownership passes at the end
 of each cycle by rotating priority over the banks whose reads can be taken,
 and a read that finds another owner waits one cycle. The grant computed over
 all four banks in the cycle missed setup by 85.6 ps (r15) to 117.9 ps (r17's
@@ -309,6 +311,17 @@ most 12 um between overlapping edges, the pins to their edges and order, and
 every level to at most 28% SLVT cells. The space between the two north banks
 is spine, not a channel.
 
+The read grant of each bank is a loop through the top: the bank's
+``rd_valid`` and ``rd_id`` pass three gates of the read arbiter and come back
+as its ``rd_grant``, 16 um from ``rd_valid`` on the same edge. The placer
+puts those gates with the read bus logic that they also drive, up to about
+100 um away, so after global placement the flow places each bank's three
+gates just outside the bank between the two pins, and the legaliser takes
+them to rows. The grant's other loads end at the top's own registers (the
+owner register, the read bus register's gate and valid flops), whose setup is
+far shorter than the 131 ps that the bank's view gives ``rd_grant``, so they
+can take the longer wires.
+
 Whitespace is kept for the B0 changes beside the coalesce logic in the update
 partition and beside the request crossbar in the top. An ECO adds at most 300
 cells, which is at most 110 um2 even if all were flops. A partial
@@ -349,7 +362,13 @@ and one more buffer would bring the FF lead to 49 ps, so no delay buffer is
 used. The lead at SS is larger than the plan's 115 ps, because a buffer's delay
 does not scale exactly with the tree's mean.
 
-The tree builder balances the gated branches against the free ones. Flops
+The tree builder balances the gated branches against the free ones with
+delay buffers ahead of each gate, from its own estimate of the gate and the
+branch below it. At the top that left the update port's request registers
+and the host response head up to 66.7 ps after the port registers' mean at SS
+(r29), against the 55.6 ps that sign-off allows. A gate whose port registers
+lag that mean by more than 40 ps therefore takes its clock from the input of
+the buffer that drives it, one level up the tree, for up to three levels. Flops
 that share a leaf of the tree are stitched into the scan chains one after the
 other, so a shift path crosses between leaves only once for each leaf.
 
@@ -795,6 +814,19 @@ Changes after freeze:
     ``l2p_top_slot_command`` give out, so that its request valid into the
     update partition is an AND-OR of flops. Reason: r28's top reached global
     route at -69.9 ps on ``u_update/req_valid`` through the lock compare.
+* This stepping's next top layout, top only:
+
+  - ``l2p_top_update_port`` holds an update for a lookup to its segment only
+    while that lookup waits for a lock and up to ``UPDATE_HOLD_CYCLES`` (12)
+    cycles after, or for up to 12 cycles from the update's transfer while the
+    lookup waits for the bank (review R21). ``l2p_top_request_xbar`` gives
+    out which head waits for a lock. Reason: with lookups to the segment on
+    both ports in every cycle, an update was answered only after the lookups
+    stopped.
+  - The read bus's select in ``l2p_top_engine_arbiter`` is the owner register
+    rather than the grant. Reason: r29's top missed setup by 25.2 ps at SS
+    from ``u_bank2/rd_valid`` into its ``rd_grant``, through the buffer tree
+    that the grant drove as the 512-bit select.
 
 B0 changes
 ----------

@@ -1,6 +1,6 @@
 --- a/rtl/l2p_top_request_xbar.sv
 +++ b/rtl/l2p_top_request_xbar.sv
-@@ -24,6 +24,8 @@
+@@ -26,6 +26,8 @@
    output logic [BANKS-1:0][OFFSET_W-1:0]     lk_offset
  );
  
@@ -9,7 +9,7 @@
    logic [SEGMENT_W-1:0] host_segment;
    logic [SEGMENT_W-1:0] gc_segment;
    logic [LOCKS-1:0]     host_lock_hit;
-@@ -34,6 +36,9 @@
+@@ -36,6 +38,9 @@
    logic [BANKS-1:0]     gc_request;
    logic [BANKS-1:0]     host_take;
    logic [BANKS-1:0]     gc_take;
@@ -19,7 +19,7 @@
  
    assign host_segment = host_lba[LBA_W-1:OFFSET_W];
    assign gc_segment = gc_lba[LBA_W-1:OFFSET_W];
-@@ -53,10 +58,24 @@
+@@ -57,10 +62,24 @@
      assign gc_request[k] = gc_bid && (gc_segment[1:0] == 2'(k)) && !bank_starve[k];
    end
  

@@ -265,6 +265,84 @@ proc port_clock_arrivals {pins} {
   return $arrivals
 }
 
+# PORT REGISTERS BEHIND CLOCK GATES
+# The tree builder balances a gated branch against the free sinks with delay buffers ahead of the gate, from its own
+# estimate of the gate and the branch below it. In r29's top that left the update port's 120 request registers and
+# the host response head up to 66.7 ps after the port registers' mean at SS, past sign-off's 55.6 ps, and delay
+# buffers can only make the others later still. Where a level sets port_gate_window (ps), each gate whose port
+# registers lag the mean at SS by more than that takes its clock from the input of the buffer that drives it, one
+# level up the tree, for at most port_gate_rounds levels. On r29's tree this took four gates up by one or two
+# levels, and the port registers then lay from 19.4 ps ahead of their mean to 30.1 ps after it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The clock gate that a register's clock pin hangs below, through clock buffers only, or "".
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[info exists port_gate_window]} {
+  set port_pins [port_registers]
+  for {set round 1} {$round <= $port_gate_rounds} {incr round} {
+    set arrivals [port_clock_arrivals $port_pins]
+    set sum 0.0
+    dict for {pin times} $arrivals { set sum [expr {$sum + [dict get $times slow]}] }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set gates {}
+    dict for {pin times} $arrivals {
+      set lag [expr {([dict get $times slow] - $mean) * 1e12}]
+      if {$lag <= $port_gate_window} continue
+      set clock_iterm [[sta::sta_to_db_inst [$pin instance]] findITerm $register_clock_pin]
+      if {$clock_iterm eq "NULL"} continue
+      set gate [clock_gate_above $clock_iterm]
+      if {$gate ne ""} { dict lappend gates [$gate getName] $lag }
+    }
+    puts [format "Port registers behind clock gates, round %d: mean %.1f ps at SS, %d gates lag by over %.0f ps" \
+      $round [expr {$mean * 1e12}] [dict size $gates] $port_gate_window]
+    set moved 0
+    dict for {name lags} $gates {
+      set clock_iterm [[$block findInst $name] findITerm $clock_gate_pin]
+      set leaf [$clock_iterm getNet]
+      set buffer [net_driver $leaf]
+      if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+        puts "  $name: no buffer ahead of the gate, left"
+        continue
+      }
+      set buffer [$buffer getInst]
+      $clock_iterm disconnect
+      $clock_iterm connect [[$buffer findITerm A] getNet]
+      puts [format "  %s: %d registers up to %.1f ps late, clock taken ahead of %s" $name [llength $lags] \
+        [tcl::mathfunc::max {*}$lags] [$buffer getName]]
+      # A leaf buffer left without loads goes with its net.
+      if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+      }
+      incr moved
+    }
+    if {!$moved} break
+  }
+  set arrivals [port_clock_arrivals $port_pins]
+  set times [lmap {pin corners} $arrivals { expr {[dict get $corners slow] * 1e12} }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "Port registers at SS: mean %.1f ps, earliest %.1f ps, latest %.1f ps" $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 if {[info exists port_clock_window]} {
   set port_pins [port_registers]
   set delay_index 0

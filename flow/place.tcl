@@ -15,6 +15,66 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable_port \
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# LOOPS THROUGH THE TOP
+# Where the level lists partition_loops, pairs of a partition's output and input pins, the gates on the paths
+# between the two pins of each copy go beside those pins, just outside the partition, and the legaliser takes
+# them to rows. The placer had put the read grant's gates of each bank with the read bus logic that they also
+# drive, up to about 100 um from the bank's edge, and the loop from u_bank0/rd_valid through them into its
+# rd_grant missed setup by 27.3 ps at the tree stage of r30's first top. Only combinational cells move.
+proc place_partition_loops {pairs} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} continue
+    foreach {output input} $pairs {
+      set out_iterm [$inst findITerm $output]
+      set in_iterm [$inst findITerm $input]
+      if {$out_iterm eq "NULL" || $in_iterm eq "NULL"} continue
+      set behind {}
+      foreach cell [get_fanin -to [get_pins [$inst getName]/$input] -flat -only_cells] {
+        dict set behind [get_full_name $cell] 1
+      }
+      set gates {}
+      foreach cell [get_fanout -from [get_pins [$inst getName]/$output] -flat -only_cells] {
+        set gate [$block findInst [get_full_name $cell]]
+        if {$gate eq "NULL" || ![dict exists $behind [$gate getName]]} continue
+        if {[$gate getName] eq [$inst getName]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$gate getMaster] getName]]} continue
+        lappend gates $gate
+      }
+      set x 0
+      set y 0
+      foreach iterm [list $out_iterm $in_iterm] {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 4}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 4}]
+      }
+      # Just outside the nearest edge, as for the partition input buffers below
+      set outline [$inst getBBox]
+      set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+        [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+      set step [expr {3 * $dbu}]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$outline xMin] - $step}] }
+        1 { set x [expr {[$outline xMax] + $step}] }
+        2 { set y [expr {[$outline yMin] - $step}] }
+        3 { set y [expr {[$outline yMax] + $step}] }
+      }
+      foreach gate $gates {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+      }
+      puts [format "Partition loop %s/%s to %s: %d gates placed at (%.1f, %.1f) um: %s" [$inst getName] $output \
+        $input [llength $gates] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [join [lmap gate $gates { $gate getName }] " "]]
+    }
+  }
+}
+if {[info exists partition_loops]} {
+  place_partition_loops $partition_loops
+  estimate_parasitics -placement
+}
+
 # PARTITION INPUT BUFFERS
 # Where the level sets partition_input_buffer, each data input of a partition whose driver lies more than
 # partition_input_distance um away gets a buffer of its own just outside the partition's edge. They are not

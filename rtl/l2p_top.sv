@@ -153,6 +153,8 @@ module l2p_top
   logic                               gc_head_valid;
   logic [LBA_W-1:0]                   gc_head_lba;
   logic                               gc_grant;
+  logic                               host_locked;
+  logic                               gc_locked;
   logic                               gc_accepted;
   logic                               gc_result_valid;
   logic                               result_hit_host;
@@ -316,6 +318,8 @@ module l2p_top
     .gc_valid     (gc_head_valid),
     .gc_lba       (gc_head_lba),
     .gc_grant     (gc_grant),
+    .host_locked  (host_locked),
+    .gc_locked    (gc_locked),
     .lock_valid   (lookup_lock_valid),
     .lock_segment (lookup_lock_segment),
     .bank_starve  (bank_starve),
@@ -367,6 +371,7 @@ module l2p_top
     .lock_segment_next (engine_lock_segment_next),
     .lookup_valid    ({gc_head_valid, host_head_valid}),
     .lookup_grant    ({gc_grant, host_grant}),
+    .lookup_locked   ({gc_locked, host_locked}),
     .lookup_segment  ({gc_head_lba[LBA_W-1:OFFSET_W], host_head_lba[LBA_W-1:OFFSET_W]}),
     .part_req_valid  (part_req_valid),
     .part_req_ready  (part_req_ready),

@@ -239,13 +239,17 @@ module l2p_top_engine_arbiter
   end
 
   // READ BUS REGISTER
+  // The bus selects by read_owner, a register, and not by the grant, which
+  // keeps the wide select's buffer tree off the loop from each bank's rd_valid
+  // to its rd_grant. Only the owner is ever granted, so the register loads the
+  // same bank's data either way.
   always_comb begin
     read_any = |bank_rd_grant;
     read_id = '0;
     read_group = '0;
     read_data = '0;
     for (int k = 0; k < BANKS; k++) begin
-      if (bank_rd_grant[k]) begin
+      if (read_owner[k]) begin
         read_id |= bank_rd_id[k];
         read_group |= bank_rd_group[k];
         read_data |= bank_rd_data[k];

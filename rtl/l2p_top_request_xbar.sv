@@ -13,6 +13,8 @@ module l2p_top_request_xbar
   input  logic                               gc_valid,
   input  logic [LBA_W-1:0]                   gc_lba,
   output logic                               gc_grant,
+  output logic                               host_locked,  // head waits for a lock
+  output logic                               gc_locked,
 
   input  logic [LOCKS-1:0]                   lock_valid,
   input  logic [LOCKS-1:0][SEGMENT_W-1:0]    lock_segment,
@@ -44,8 +46,10 @@ module l2p_top_request_xbar
     assign gc_lock_hit[i] = lock_valid[i] && (lock_segment[i] == gc_segment);
   end
 
-  assign host_bid = host_valid && !(|host_lock_hit);
-  assign gc_bid = gc_valid && !(|gc_lock_hit);
+  assign host_locked = host_valid && (|host_lock_hit);
+  assign gc_locked = gc_valid && (|gc_lock_hit);
+  assign host_bid = host_valid && !host_locked;
+  assign gc_bid = gc_valid && !gc_locked;
 
   // BANK REQUESTS
   for (genvar k = 0; k < BANKS; k++) begin : g_request

@@ -20,6 +20,7 @@ module l2p_top_update_port
   input  logic [LOCKS-1:0][SEGMENT_W-1:0] lock_segment_next,  // lock segments in the next cycle
   input  logic [1:0]                      lookup_valid,  // lookup port heads, host and GC
   input  logic [1:0]                      lookup_grant,
+  input  logic [1:0]                      lookup_locked,  // head waits for a lock
   input  logic [1:0][SEGMENT_W-1:0]       lookup_segment,
 
   output logic                            part_req_valid,
@@ -66,16 +67,22 @@ module l2p_top_update_port
   end
 
   // LOCK AND LOOKUP HOLDS
-  // An update waits here while its segment is locked. It also waits while a
-  // lookup to its segment waits at the head of its port, until that lookup
-  // is granted: updates offered back to back to one segment chain in the
-  // partition, and their locks would otherwise hold the lookup for as long
-  // as the chain lasts. Both compares are registered against the segments
-  // that the port register and the locks hold next, so that they stay off
-  // the partition's request valid.
+  // An update waits here while its segment is locked. It also waits for a
+  // lookup to its segment at the head of a port, but only for a bounded time:
+  // while that lookup waits for a lock and UPDATE_HOLD_CYCLES after, so that a
+  // chain of updates cannot keep it locked out, and UPDATE_HOLD_CYCLES from
+  // the update's transfer if the lookup then waits for the bank. A head that
+  // merely loses the bank to the other port never starts a hold, so lookups
+  // offered after an update cannot keep it here. Both compares are registered
+  // against the segments that the port register and the locks hold next, so
+  // that they stay off the partition's request valid.
+  localparam int UPDATE_HOLD_CYCLES = 12;
+
   logic [SEGMENT_W-1:0] held_segment_next;
   logic [LOCKS-1:0]     lock_match;
-  logic [1:0]           lookup_waiting;
+  logic [1:0][3:0]      hold_count;
+  logic [1:0][3:0]      hold_count_next;
+  logic [1:0]           lookup_hold;
   logic [1:0]           lookup_match;
   logic [1:0]           lookup_hit;
 
@@ -93,16 +100,36 @@ module l2p_top_update_port
     end
   end
 
+  // Hold count per head, restarted while it waits for a lock or when an
+  // update is taken while it waits, and cleared by its grant
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (!lookup_valid[p] || lookup_grant[p]) begin
+        hold_count_next[p] = '0;
+      end else if (lookup_locked[p] || transfer) begin
+        hold_count_next[p] = 4'(UPDATE_HOLD_CYCLES);
+      end else if (hold_count[p] != '0) begin
+        hold_count_next[p] = hold_count[p] - 1'b1;
+      end else begin
+        hold_count_next[p] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_waiting <= '0;
+      hold_count <= '0;
+      lookup_hold <= '0;
     end else begin
-      lookup_waiting <= lookup_valid & ~lookup_grant;
+      hold_count <= hold_count_next;
+      for (int p = 0; p < 2; p++) begin
+        lookup_hold[p] <= hold_count_next[p] != '0;
+      end
     end
   end
 
   assign lock_hit = lock_valid & lock_match;
-  assign lookup_hit = lookup_waiting & lookup_match;
+  assign lookup_hit = lookup_hold & lookup_match;
   assign part_req_valid = held_valid && !(|lock_hit) && !(|lookup_hit);
 
   // RESPONSE REGISTER

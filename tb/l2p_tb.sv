@@ -3465,6 +3465,71 @@ module l2p_tb;
     end
   endtask
 
+  // Lookups to one segment on both ports in every cycle, and updates to it one at a time. A lookup waiting at the head
+  // of its port may keep an update in the top's port register only for a bounded time. In the second phase the GC
+  // stream moves to another segment of the bank and takes the bank from the host lookups. The streams stay well under
+  // stall_age_limit, because A0 grants the bank to GC and the host's first lookup waits for the whole GC stream.
+  task automatic test_update_hold();
+    logic [SEGMENT_W-1:0] segment;
+    logic [SEGMENT_W-1:0] neighbour;
+    logic [SEGMENT_W-1:0] gc_segment;
+    update_record_c record;
+    longint deadline;
+    int latency;
+    int longest;
+    int bound;
+    string latencies;
+
+    segment = new_segment(2);
+    fill_now(segment, 4, random_map(30 + $urandom_range(30), 10), 1'b0);
+    neighbour = new_segment(2);
+    fill_now(neighbour, 10, random_map(30 + $urandom_range(30), 10), 1'b0);
+    lookup_gap_percent = 0;
+    longest = 0;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      gc_segment = phase == 0 ? segment : neighbour;
+
+      // Lookup streams
+      for (int i = 0; i < 2000; i++) begin
+        host_queue.push_back({segment, pick_offset(cached_map(segment))});
+        gc_queue.push_back({gc_segment, pick_offset(cached_map(gc_segment))});
+      end
+      wait_cycles(200);
+
+      // Updates, each after the previous response
+      latencies = "";
+      for (int i = 0; i < 6; i++) begin
+        record = random_update(2, find_slot(segment), 1'b0);
+        update_queue.push_back(record);
+        deadline = cycle + 10000;
+        while (record.answered < 0 && cycle < deadline) begin
+          @(posedge clk);
+        end
+        if (record.answered < 0) begin
+          fail($sformatf("update %s lba %h not answered", opcode_name(record.request.opcode), record.request.lba));
+          break;
+        end
+        latency = int'(record.answered - record.accepted);
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        if (latency > longest) begin
+          longest = latency;
+        end
+      end
+      $display("update_hold %s: updates answered%s cycles after their transfer, %0d host and %0d GC lookups unsent",
+               phase == 0 ? "both ports on the segment" : "GC on another segment", latencies, host_queue.size(),
+               gc_queue.size());
+      wait_idle(10000);
+    end
+
+    // A 12-cycle hold, two update intervals of its own, and 7 cycles behind lookups for each group read and write
+    bound = 12 + 2 * 3 * GROUPS + 2 * GROUPS * (STARVE_CYCLES + 3);
+    $display("FIGURE update_hold_wait_max %0d", longest);
+    if (longest > bound) begin
+      fail($sformatf("update behind lookups to its segment answered after %0d cycles, bound %0d", longest, bound));
+    end
+  endtask
+
 
   task automatic test_ring();
     logic [31:0] prior [11];
@@ -3825,12 +3890,14 @@ module l2p_tb;
       "host_wait": test_host_wait();
       "command_poll": test_command_poll();
       "lock_chain": test_lock_chain();
+      "update_hold": test_update_hold();
       "ordering": begin
         test_flush_pin();
         test_overlap_updates();
         test_fill_last_beat();
         test_group_boundary();
         test_lock_chain();
+        test_update_hold();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

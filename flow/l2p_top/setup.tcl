@@ -54,6 +54,8 @@ set whitespace_density 50
 
 # PLACEMENT
 set place_density 0.35
+# Each bank's rd_valid reaches its own rd_grant through three gates of the read arbiter (flow/place.tcl).
+set partition_loops {rd_valid rd_grant}
 # Partition data inputs driven from farther than this many um get a buffer at the pin (flow/place.tcl).
 set partition_input_buffer BUFx4_ASAP7_75t_R
 set partition_input_distance 25
@@ -84,6 +86,12 @@ set sram_branch_driver BUFx8_ASAP7_75t_R
 set sram_branch_trunk BUFx12_ASAP7_75t_R
 set sram_branch_delay BUFx4_ASAP7_75t_R
 set sram_fast_lead 60
+# Port registers behind a clock gate that lag the port registers' mean at SS by more than this many ps have their
+# gate clocked from one tree level further up (flow/cts.tcl).
+set register_clock_pin CLK
+set clock_gate_pin CLK
+set port_gate_window 40
+set port_gate_rounds 3
 # Copies of a partition get a clock driver each and have their clock pins brought within this many ps of each
 # other at SS (flow/cts.tcl), by at most partition_clock_buffers delay buffers a level.
 set partition_clock_pin clk
