@@ -283,6 +283,10 @@ for {set round 0} {$round < 6} {incr round} {
   foreach path_pins $paths {
     foreach pin $path_pins {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+      # The pins of a path from a partition include the clock cells ahead of its clock pin, which are kept: r30's
+      # top stopped on u_update_clk_driver (ODB-0370).
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getInst] isDoNotTouch]} continue
       set name [get_full_name $pin]
       if {$name in $done} break
       if {[setup_slack_through $pin] > $eco_hold_setup_room} {

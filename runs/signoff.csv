@@ -3,6 +3,7 @@ l2p_bank,bench_groups_per_segment,16
 l2p_bank,bench_lock_chain_wait_max,88
 l2p_bank,bench_lookup_latency_max,8
 l2p_bank,bench_lookups_per_cycle_random,1.76
+l2p_bank,bench_update_hold_wait_max,58
 l2p_bank,bench_update_interval_max,36
 l2p_bank,bench_workload_cycles,2400
 l2p_bank,bench_workload_lookups,4800
@@ -48,6 +49,7 @@ l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lock_chain_wait_max,88
 l2p_update,bench_lookup_latency_max,8
 l2p_update,bench_lookups_per_cycle_random,1.76
+l2p_update,bench_update_hold_wait_max,58
 l2p_update,bench_update_interval_max,36
 l2p_update,bench_workload_cycles,2400
 l2p_update,bench_workload_lookups,4800
