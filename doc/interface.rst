@@ -178,7 +178,7 @@ Requests meet in the request crossbar as follows.
   bank conflict the lookup therefore waits only for the commits of the
   updates that the update partition already holds, at most two. With updates to one segment offered back to back, the longest lookup
   took 88 cycles from its transfer to its response (the lock chain case of
-  ``test=ordering`` at EPG 4, r28).
+  ``test=ordering`` at EPG 4, r28 and r30).
 - A bank whose engine access has waited ``STARVE_CYCLES`` (4) cycles for its
   macro pair gets no lookup grant until the access is served.
 
@@ -223,7 +223,10 @@ A lookup that waits for the bank alone, and that came to the head of its
 port after the update's transfer, does not hold the update. Lookups offered
 after an update therefore delay it by at most 12 cycles beyond the locks on
 its segment, and updates offered after a lookup starts to wait delay it only
-while it has lost the bank to the other port for 12 cycles.
+while it has lost the bank to the other port for 12 cycles. With lookups to
+the segment on both ports in every cycle, the longest update took 58 cycles
+from its transfer to its response (the update hold case of ``test=ordering``
+at EPG 4, r30).
 
 An engine access that waits behind lookups on its macro pair is issued at
 most ``STARVE_CYCLES`` + 3 = 7 cycles after it first waits: 4 cycles of

@@ -81,4 +81,12 @@ r29  773e823  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878 
 r29  773e823  l2p_update  signoff    +0.0124  0       +9.2   0         0    823        r28's layout on the current RTL, PASS
 r29  773e823  update_b0   finish     +0.0106  0       +8.7   0         0    827        ECO 1 proved: 6 cuts, 135 gates copied
 r29  773e823  update_b0   signoff    +0.0110  0       +10.4  0         0    827        251 added, 7 moved, equiv and rtl pass, PASS
+r30  3b91a10  l2p_top     tree       -0.0273  -0.817  -50.8  --        --   --         no loop placement step, stopped
+r30  3b91a10  l2p_top     tree       +0.0040  0       +9.9   --        --   --         rd_grant gates at the pins, gates up
+r30  3b91a10  l2p_top     groute     -0.0384  -0.482  +9.8   0         --   --         write bus select into u_bank1
+r30  bafce85  l2p_top     finish     +0.0120  0       +10.2  0         0    3,611      ECO stage 1,647 swaps, 32,779 cells, 71.6%
+r30  3b91a10  l2p_top     signoff    +0.0105  0       +10.1  0         0    3,611      PASS, port skew 40.6 ps, flat timing passes
+r30  3b91a10  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878        r28's layout on 3b91a10, PASS
+r30  3b91a10  l2p_update  signoff    +0.0124  0       +9.2   0         0    823        r28's layout on 3b91a10, PASS
+r30  bafce85  update_b0   signoff    +0.0110  0       +10.4  0         0    827        ECO stage made again, 251 added, 7 moved, PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

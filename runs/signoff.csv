@@ -24,27 +24,28 @@ l2p_top,bench_groups_per_segment,16
 l2p_top,bench_lock_chain_wait_max,88
 l2p_top,bench_lookup_latency_max,8
 l2p_top,bench_lookups_per_cycle_random,1.76
+l2p_top,bench_update_hold_wait_max,58
 l2p_top,bench_update_interval_max,36
 l2p_top,bench_workload_cycles,2400
 l2p_top,bench_workload_lookups,4800
 l2p_top,bench_workload_updates,50
-l2p_top,cell_area_um2,4220.27
+l2p_top,cell_area_um2,4194.59
 l2p_top,core_area_um2,143545
 l2p_top,die_area_um2,143545
 l2p_top,die_aspect,2.02128
-l2p_top,excepted_endpoints,1156
+l2p_top,excepted_endpoints,1196
 l2p_top,exceptions,8
-l2p_top,hold_slack_ns,0.000802
+l2p_top,hold_slack_ns,0.010116
 l2p_top,lookups_per_cycle,2
 l2p_top,max_delays_ns,1.111
 l2p_top,period_ns,1.111
-l2p_top,power_mw,109.136
-l2p_top,setup_slack_ns,-0.02518
-l2p_top,synth_cells,15056
-l2p_top,timed_endpoints,25522
+l2p_top,power_mw,109.309
+l2p_top,setup_slack_ns,0.010539
+l2p_top,synth_cells,15076
+l2p_top,timed_endpoints,25554
 l2p_top,update_cycles_per_group,2.25
 l2p_top,update_rate_ratio,1.02
-l2p_top,wire_length_um,833453
+l2p_top,wire_length_um,834202
 l2p_update,bench_groups_per_segment,16
 l2p_update,bench_lock_chain_wait_max,88
 l2p_update,bench_lookup_latency_max,8
@@ -67,9 +68,10 @@ l2p_update,synth_cells,23927
 l2p_update,timed_endpoints,28002
 l2p_update,wire_length_um,326224
 l2p_update_b0,bench_groups_per_segment,16
-l2p_update_b0,bench_lock_chain_wait_max,98
+l2p_update_b0,bench_lock_chain_wait_max,110
 l2p_update_b0,bench_lookup_latency_max,8
 l2p_update_b0,bench_lookups_per_cycle_random,1.76
+l2p_update_b0,bench_update_hold_wait_max,55
 l2p_update_b0,bench_update_interval_max,36
 l2p_update_b0,bench_workload_cycles,2400
 l2p_update_b0,bench_workload_lookups,4800
