@@ -612,6 +612,7 @@ while {[llength $open_inputs]} {
   set claimed [lmap input [dict keys $fan_inputs] {
     expr {$input in $open_inputs && $input ni $fixed ? [continue] : $input}
   }]
+  set claimed_open [llength [lmap input $claimed {expr {$input in $open_inputs ? $input : [continue]}}]]
   set choice {}
   set choice_score 0
   set kept_cuts $cuts
@@ -646,6 +647,8 @@ while {[llength $open_inputs]} {
       set choice [list {*}$candidate $proved $broken]
       set choice_score $score
     }
+    # No later candidate can score more than every open input that the cut claims, and a tie keeps the first.
+    if {$score == $claimed_open} break
   }
   if {$choice eq ""} {
     dict set rejected_cuts $net 1

@@ -32,15 +32,17 @@ the count is not zero. A head that only loses the bank never starts a count, so 
 delay it by at most 12 cycles beyond the locks on its segment. The request crossbar gives out which head waits
 for a lock (``host_locked``, ``gc_locked``), and ECO 2's patch was regenerated for the moved lines.
 
-=====================  ==================  ==================  ==================
-figure                 A0 EPG 8            A0 EPG 4            B0
-=====================  ==================  ==================  ==================
-update_hold_wait_max   66 (max 74 over     58 (max 74 over     55 (max 71 over
-                       20 seeds)           20 seeds)           20 seeds)
-lock_chain_wait_max    83                  88                  110
-=====================  ==================  ==================  ==================
+=====================  ================  ================  ================  ================
+figure                 A0 EPG 8          A0 EPG 4          B0 EPG 4          B0 EPG 8
+=====================  ================  ================  ================  ================
+update_hold_wait_max   66 (at most 74    58 (at most 74    55 (at most 71    54
+                       over 20 seeds)    over 20 seeds)    over 20 seeds)
+lock_chain_wait_max    83                88                110               80
+=====================  ================  ================  ================  ================
 
-Every bench run passes at EPG 8 and 4 and on B0 (``make bench``, ``bench-epg4``, ``bench-b0`` at 3b91a10).
+Every bench run passes at EPG 8 and 4 and on B0 (``make bench``, ``bench-epg4``, ``bench-b0`` at 3b91a10). B0's
+bench runs at the package's EPG of 4; its runs ``test=ordering``, ``superblock`` and ``host_wait`` also pass on a
+copy of the patched sources at EPG 8, built by hand with the bench's Verilator command.
 
 Weaknesses that stay:
 
@@ -162,6 +164,19 @@ ECO 1's ECO stage was made again from its patch stage's database (r29's), with t
 (135 copied gates), 7 moved, every net routed again to 0 markers, +10.6 ps setup at SS and +8.7 ps hold at FF at
 the finish. ``l2p_update_b0`` is SIGNOFF PASS with ``--record`` on bafce85: equiv, rtl and gatesim pass, +11.0 ps
 setup at SS, +10.4 ps hold at FF, 4.34 mW, 51.1%, IR 0.16%, 251 cells added and 7 moved by the command's count.
+
+ECO 2's cut search
+------------------
+
+The search for a cut's driver proved up to 20 candidates in turn and kept the best. It now stops at the first
+candidate that proves every open input that the cut claims and breaks none, since a later one can at most tie
+and a tie keeps the first. Run with ``ECO_PROOF_ONLY=1`` on r29's update partition and ECO 1's B0 netlist, the
+search took the same six cut points and the same 135 gates as r29's plan. On r30's top and the B0 top's netlist
+of 3b91a10, it reached 65 cut points (82 changed inputs proved behind them, 4 left to copy, 155 gates) after 478
+candidate proofs in about 20 minutes, where r29's search took 1 h 45 min for its 73 cut points on r29's top. Its
+first proof round left 160 claims unproved, and the search that follows for them was still proving candidates
+that fail when the session ended, so ECO 2's patch on r30's top is not known yet. ECO 1's patch stamp was brought
+up to date for the new script, since its plan is the same.
 
 Not run in r30: ECO 2 on r30's top, the B0 top's sign-off, the own checks on the B0 levels, the hand-off and the
 release.

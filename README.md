@@ -74,10 +74,11 @@ Closed:
   equivalence and the RTL check included, from A0's routed update partition
 
 Open:
-- ECO 2 has not been laid out on r30's top. On r29's top its patch was
-  planned and proved (73 cut points, 174 gates to copy, 4 flops), and the
-  search for its cuts took 1 h 45 min, most of it proving candidates that
-  fail
+- ECO 2 has not been laid out on r30's top. Its cut search now stops at the
+  first candidate that proves all that a cut claims (ECO 1's plan is
+  unchanged by it) and reached 65 cut points on r30's top in about 20
+  minutes, but the search after its first proof round, through candidates
+  that fail, had not ended when r30 stopped
 - the B0 top, the own checks on the B0 levels, the hand-off of both
   steppings and the release
 - the update hold case's bound (172 cycles at EPG 8, 332 at EPG 4) would pass
