@@ -175,7 +175,7 @@ search took the same six cut points and the same 135 gates as r29's plan. On r30
 of 3b91a10, it reached 65 cut points (82 changed inputs proved behind them, 4 left to copy, 155 gates) after 478
 candidate proofs in about 20 minutes, where r29's search took 1 h 45 min for its 73 cut points on r29's top. Its
 first proof round left 160 claims unproved, and the search that follows for them was still proving candidates
-that fail when the session ended, so ECO 2's patch on r30's top is not known yet. ECO 1's patch stamp was brought
+that fail when this record was written, so ECO 2's patch on r30's top is not known yet. ECO 1's patch stamp was brought
 up to date for the new script, since its plan is the same.
 
 Not run in r30: ECO 2 on r30's top, the B0 top's sign-off, the own checks on the B0 levels, the hand-off and the
