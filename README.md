@@ -24,15 +24,17 @@ are r28's layouts, SIGNOFF PASS again with `--record` on the current RTL
 (runs/signoff.csv). The top was laid out again on 3b91a10, which bounds how
 long an update waits behind lookups, selects the read bus by its owner
 register, places each bank's read grant gates at its pins and clocks late
-port registers' gates from higher up the tree. The top is SIGNOFF PASS with `--record`, and its own checks pass. ECO 1's layout is
-SIGNOFF PASS on the current RTL. ECO 2 has not been laid out on r30's top.
+port registers' gates from higher up the tree. The top is SIGNOFF PASS with
+`--record`, and its own checks pass. ECO 1's layout is SIGNOFF PASS on the
+current RTL. ECO 2 has not been laid out on r30's top, so B0 is not signed
+off.
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
 | lookups per cycle, spread over the banks, updates at one per 3 cycles per group, no lock waits | >= 2.0 | 2.0 (4,800 in 2,400 cycles) | r14 | 2.0, r26 |
 | lookup latency, no conflict | <= 9 cycles | 8 | r14 | 8, r26 |
-| lookup behind updates to its segment, offered back to back | commits of at most two updates | 88 cycles (200 updates, EPG 4) | r30 | 110 cycles, r30 |
-| update behind lookups to its segment on both ports in every cycle | 12-cycle hold beyond its locks | 58 cycles (EPG 4), 66 (EPG 8) | r30 | 55 cycles, r30 |
+| lookup behind updates to its segment, offered back to back | commits of at most two updates | 88 cycles (200 updates, EPG 4) | r30 | 110 cycles (EPG 4), r30 |
+| update behind lookups to its segment on both ports in every cycle | 12-cycle hold beyond its locks | 58 cycles (EPG 4), 66 (EPG 8) | r30 | 55 cycles (EPG 4), r30 |
 | update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 to 38 at the ports) | unit runs, r28 | 2.6 |
 | coverage, lines and branches | >= 90% | 100/100% at every level | r13 | passes, r26 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
