@@ -133,6 +133,16 @@ b0-synth-l2p_update b0-synth-l2p_top: $(B0_TREE)/ready
 	$(B0_MAKE) build/$(patsubst b0-synth-%,%,$@)/1_synth.v
 
 # ECO STAGES
+# Static pattern rules, so that make never takes the A0 stages' rules for these files: a pattern rule whose
+# prerequisite is not yet built loses to one whose prerequisite exists, and the A0 rule for 5_3_eco.odb ran in
+# build/l2p_top_b0 once ECO 2's stamp was written (r31).
+B0_ECO_LEVELS := l2p_update l2p_top
+B0_OUTPUTS_5_2 := $(B0_ECO_LEVELS:%=build/%_b0/5_2_route.odb)
+B0_OUTPUTS_5_3 := $(B0_ECO_LEVELS:%=build/%_b0/5_3_eco.odb)
+B0_OUTPUTS_FINAL := $(B0_ECO_LEVELS:%=build/%_b0/6_final.odb)
+B0_OUTPUTS_GDS := $(B0_ECO_LEVELS:%=build/%_b0/6_final.gds)
+B0_OUTPUTS_VIEWS := $(B0_ECO_LEVELS:%=build/%_b0/views/abstract.done)
+
 # Each ECO script runs on its level's routed A0 database and netlist, and on the B0 netlist.
 B0_ECO_INPUTS = build/$(1)/6_final.odb build/$(1)/1_synth.v build/$(1)/final.spef build/$(1)/reports/scan_chains.txt \
 	build/$(1)_b0/1_synth.v eco/eco_b0.tcl eco/eco_proof.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/route_markers.tcl \
@@ -149,7 +159,7 @@ build/l2p_top_b0/eco.md5: build/l2p_top_b0/1_synth.v build/l2p_top/6_final.gds b
   flow-inputs-changed | $(SIGNOFF_DIR)/l2p_top.verdict
 	$(call stamp,$(call B0_ECO_INPUTS,l2p_top) $(wildcard build/l2p_update_b0/views/*.lib build/l2p_update_b0/views/*.lef))
 
-build/%_b0/5_2_route.odb: build/%_b0/eco.md5
+$(B0_OUTPUTS_5_2): build/%_b0/5_2_route.odb: build/%_b0/eco.md5
 	cd $(B0_TREE) && LEVEL=$* A0_DIR=$(CURDIR)/build/$* $(OPENROAD) eco/eco_b0.tcl > build/$*/logs/5_2_eco_b0.log 2>&1 \
 	  || (tail -20 $(B0_TREE)/build/$*/logs/5_2_eco_b0.log; exit 1)
 
@@ -158,14 +168,14 @@ build/%_b0/5_2_route.odb: build/%_b0/eco.md5
 # failing paths, buffers for slew and hold, and every net routed again.
 B0_CLOSE_INPUTS := flow/eco.tcl flow/eco_ports.tcl flow/extract.tcl flow/partition_inputs.tcl flow/route_markers.tcl
 
-build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
+$(B0_OUTPUTS_5_3): build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
 	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/eco.tcl > build/$*/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(B0_TREE)/build/$*/logs/5_3_eco.log; exit 1)
 
 # FINISH, GDS AND VIEWS
 # The level's own scripts run in the tree, called here and not through the tree's make rules: make would follow a
 # B0 database's stamps back through the A0 stages and route the level from scratch (r27), even with -o.
-build/%_b0/6_final.odb: build/%_b0/5_3_eco.odb | $(B0_TREE)/ready
+$(B0_OUTPUTS_FINAL): build/%_b0/6_final.odb: build/%_b0/5_3_eco.odb | $(B0_TREE)/ready
 	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/finish.tcl > build/$*/logs/6_finish.log 2>&1 \
 	  || (tail -20 $(B0_TREE)/build/$*/logs/6_finish.log; exit 1)
 
@@ -173,14 +183,14 @@ B0_GDS_l2p_top := build/l2p_bank/6_final.gds build/l2p_update/6_final.gds
 B0_LEF_l2p_top := build/l2p_bank/views/l2p_bank.lef build/l2p_update/views/l2p_update.lef
 
 build/l2p_top_b0/6_final.gds: build/l2p_update_b0/6_final.gds build/l2p_update_b0/views/abstract.done
-build/%_b0/6_final.gds: build/%_b0/6_final.odb flow/stream.py
+$(B0_OUTPUTS_GDS): build/%_b0/6_final.gds: build/%_b0/6_final.odb flow/stream.py
 	cd $(B0_TREE) && klayout -zz -rd design=$* -rd def_file=build/$*/6_final.def -rd gds_file=build/$*/6_final.gds \
 	  -rd lef_files="$(CELL_LEF) $(B0_LEF_$*)" -rd gds_files="$(CELL_GDS) $(B0_GDS_$*)" \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
 	  -r flow/stream.py > build/$*/logs/6_stream.log 2>&1 || (tail -20 $(B0_TREE)/build/$*/logs/6_stream.log; exit 1)
 	@cat build/$*_b0/reports/eco_b0_cells.txt build/$*_b0/reports/final_wns.txt
 
-build/%_b0/views/abstract.done: build/%_b0/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py
+$(B0_OUTPUTS_VIEWS): build/%_b0/views/abstract.done: build/%_b0/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py
 	@mkdir -p $(@D)
 	cd $(B0_TREE) && for corner in $(VIEW_CORNERS); do \
 	  for pass in $(VIEW_PASSES); do \

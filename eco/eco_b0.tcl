@@ -541,9 +541,91 @@ proc patch_cost {cuts affected inputs} {
   return [llength [lsearch -all -exact [dict values $plan] copy]]
 }
 
+# SAMPLE REFINEMENT
+# An input that the proof opens had words that agreed, so the sample cannot show the cut search what that input
+# needs: ECO 2's search on the 144 inputs that its first proof round opened tried 2,176 drivers in 45 minutes and
+# found none (r30). The search on opened inputs runs on the sample first, since a cut found there costs nothing
+# more (ECO 1's closed so in three proofs); the first net that it rejects shows the sample blind to them. Each
+# open input's counterexample from SAT then takes one pattern of the sample (bits from 0 up), every word is
+# simulated again, and the search starts over. Each pattern must make its input's two words differ.
+set sample_patterns 0
+set refinements 0
+
+proc resimulate {} {
+  global a0 b0 a0_inputs b0_inputs a0_nets b0_words cut_overrides cuts all_ones
+  set a0(word) {}
+  set b0(word) {}
+  set a0_inputs [register_inputs a0]
+  set b0_inputs [register_inputs b0]
+  set a0_nets {}
+  dict for {net driver} $a0(drivers) {
+    set word [net_word a0 $net]
+    if {$word != 0 && $word != $all_ones} {
+      dict lappend a0_nets $word $net
+    }
+  }
+  set b0_words {}
+  dict for {net driver} $b0(drivers) {
+    set word [net_word b0 $net]
+    if {$word != 0 && $word != $all_ones} {
+      dict lappend b0_words $word $net
+    }
+  }
+  dict for {net driver} $cuts {
+    dict set cut_overrides $net [net_word b0 $driver]
+  }
+}
+
+proc refine_sample {inputs} {
+  global sample_patterns refinements leaf_words build_dir eco_label
+  set claims {}
+  set index 0
+  foreach input $inputs {
+    lappend claims [list v[incr index] [dict get $::a0_input_nets $input] [dict get $::b0_input_nets $input]]
+  }
+  set patterns [counterexamples $claims $build_dir/eco_proof/refine_[incr refinements]]
+  if {![llength $patterns]} {
+    error "$eco_label: SAT proved every one of [llength $inputs] open inputs unchanged, which the sweep refused"
+  }
+  set bits {}
+  foreach entry $patterns {
+    lassign $entry label pattern
+    if {$sample_patterns >= $::simulation_bits / 4} {
+      error "$eco_label: more than [expr {$::simulation_bits / 4}] patterns from counterexamples"
+    }
+    set bit $sample_patterns
+    incr sample_patterns
+    dict for {key value} $pattern {
+      if {![dict exists $leaf_words $key]} {
+        error "$eco_label: counterexample leaf $key has no word in the sample"
+      }
+      set word [dict get $leaf_words $key]
+      dict set leaf_words $key [expr {($word & ~(1 << $bit)) | ($value << $bit)}]
+    }
+    dict set bits [lindex $inputs [expr {[string range $label 1 end] - 1}]] $bit
+  }
+  resimulate
+  set memo {}
+  set differing 0
+  foreach input $inputs {
+    set a0_word [forced_word [dict get $::a0_input_nets $input] $::cut_overrides $::cut_affected memo]
+    set difference [expr {$a0_word ^ [dict get $::b0_inputs $input]}]
+    if {$difference} {
+      incr differing
+    }
+    if {[dict exists $bits $input] && !(($difference >> [dict get $bits $input]) & 1)} {
+      error "$eco_label: the counterexample for $input does not show in simulation"
+    }
+  }
+  puts [format "%s: sample refined by %d patterns from counterexamples (%d in all); %d of %d open inputs now differ" \
+    $eco_label [llength $patterns] $sample_patterns $differing [llength $inputs]]
+}
+
 # The search runs at the top level, on the open inputs; the proof below can open more.
 proc find_cuts {} {
   uplevel #0 {
+# A net's evaluation holds until a cut is taken or the sample changes, so that a rejected net costs no new scan.
+set scan_memo {}
 while {[llength $open_inputs]} {
   set best {}
   set best_count 0
@@ -551,33 +633,51 @@ while {[llength $open_inputs]} {
     if {[dict exists $cut_affected $net] || [dict exists $rejected_cuts $net]} continue
     lassign [dict get $a0(drivers) $net] name pin
     if {![db_has_inst [register_name a0 $name]]} continue
-    lassign [fanout_of $net] fan_nets fan_inputs
-    set relevant [lmap input $open_inputs {expr {[dict exists $fan_inputs $input] ? $input : [continue]}}]
-    if {[llength $relevant] <= $best_count} continue
-    set affected [dict merge $cut_affected $fan_nets]
-    set memo0 {}
-    set memo1 {}
-    set need0 0
-    set need1 0
-    set fixed {}
-    foreach input $relevant {
-      set input_net [dict get $a0_input_nets $input]
-      set target [dict get $b0_inputs $input]
-      set wrong0 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net 0]] $affected memo0] ^ $target}]
-      set wrong1 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net $all_ones]] $affected memo1] ^ $target}]
-      if {$wrong0 & $wrong1} continue
-      if {($need1 | $wrong0) & ($need0 | $wrong1)} continue
-      set need1 [expr {$need1 | $wrong0}]
-      set need0 [expr {$need0 | $wrong1}]
-      lappend fixed $input
+    set fan_nets {}
+    if {[dict exists $scan_memo $net]} {
+      lassign [dict get $scan_memo $net] relevant evaluation
+    } else {
+      lassign [fanout_of $net] fan_nets fan_inputs
+      set relevant [lmap input $open_inputs {expr {[dict exists $fan_inputs $input] ? $input : [continue]}}]
+      set evaluation {}
     }
+    if {[llength $relevant] <= $best_count} {
+      dict set scan_memo $net [list $relevant $evaluation]
+      continue
+    }
+    if {$evaluation eq ""} {
+      if {![dict size $fan_nets]} {
+        lassign [fanout_of $net] fan_nets fan_inputs
+      }
+      set affected [dict merge $cut_affected $fan_nets]
+      set memo0 {}
+      set memo1 {}
+      set need0 0
+      set need1 0
+      set fixed {}
+      foreach input $relevant {
+        set input_net [dict get $a0_input_nets $input]
+        set target [dict get $b0_inputs $input]
+        set wrong0 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net 0]] $affected memo0] ^ $target}]
+        set wrong1 [expr {[forced_word $input_net [dict merge $cut_overrides [list $net $all_ones]] $affected memo1] ^ $target}]
+        if {$wrong0 & $wrong1} continue
+        if {($need1 | $wrong0) & ($need0 | $wrong1)} continue
+        set need1 [expr {$need1 | $wrong0}]
+        set need0 [expr {$need0 | $wrong1}]
+        lappend fixed $input
+      }
+      set evaluation [list $need0 $need1 $fixed]
+    }
+    dict set scan_memo $net [list $relevant $evaluation]
+    lassign $evaluation need0 need1 fixed
     if {[llength $fixed] > $best_count} {
       set best_count [llength $fixed]
-      set best [list $net $need0 $need1 $fixed $fan_nets $fan_inputs]
+      set best [list $net $need0 $need1 $fixed]
     }
   }
   if {!$best_count} break
-  lassign $best net need0 need1 fixed fan_nets fan_inputs
+  lassign $best net need0 need1 fixed
+  lassign [fanout_of $net] fan_nets fan_inputs
 
   # The driver: a B0 net with the needed value, smallest plan first, and the first whose cut is proved at every
   # register input behind it that it claims: simulation alone chose a wrong driver for ECO 1's right merge term.
@@ -651,7 +751,29 @@ while {[llength $open_inputs]} {
     if {$score == $claimed_open} break
   }
   if {$choice eq ""} {
+    if {$search_opened && !$search_refined} {
+      set search_refined 1
+      refine_sample $open_inputs
+      # Cuts chosen on the blind sample are chosen again on the refined one: the search starts over on every
+      # changed input, and the next proof round claims every unchanged input again, under the new cuts.
+      set changed [lsort -unique [concat $simulated_changed $changed]]
+      set open_inputs [lmap input $changed {
+        regexp {^(.*)/\w+$} $input -> register
+        if {$register in $new_registers} continue
+        set input
+      }]
+      set cuts {}
+      set cut_overrides {}
+      set cut_affected {}
+      set cut_fixed {}
+      set rejected_cuts {}
+      set search_restarted 1
+      set scan_memo {}
+      puts "$eco_label: the cut search starts over on [llength $open_inputs] changed inputs"
+      continue
+    }
     dict set rejected_cuts $net 1
+    puts [format "%s: A0 net %s rejected, no driver proved for it (%d inputs)" $eco_label $net [llength $fixed]]
     continue
   }
   lassign $choice driver word choice_copies proved_changed broken
@@ -674,11 +796,16 @@ while {[llength $open_inputs]} {
   puts [format "%s: A0 net %s takes B0 net %s as its driver (%d gates to copy); %d of %d changed inputs proved behind it, %d unchanged ones now open" \
     $eco_label $net $driver $choice_copies [expr {[llength $open_inputs] - [llength $still_open]}] [llength $open_inputs] [llength $broken]]
   set open_inputs $still_open
+  set scan_memo {}
 }
     set changed [lmap input $changed {expr {$input in $cut_fixed ? [continue] : $input}}]
     puts "$eco_label: [dict size $cuts] cut points, [llength $cut_fixed] changed inputs proved behind them, [llength $changed] left to copy"
   }
 }
+set simulated_changed $changed
+set search_opened 0
+set search_refined 0
+set search_restarted 0
 find_cuts
 
 set proof_dir $build_dir/eco_proof
@@ -741,7 +868,13 @@ for {set round 1} {1} {incr round} {
   }
   if {[llength $opened]} {
     set open_inputs $opened
+    set search_opened 1
+    set search_refined 0
+    set search_restarted 0
     find_cuts
+    if {$search_restarted} {
+      set proved_unchanged 0
+    }
   }
   if {$round >= 20} {
     error "$eco_label proof: claims still fail after $round rounds"

@@ -103,29 +103,18 @@ proc struct_id {netlist net} {
   return $id
 }
 
-# claims: a list of {label a0_net b0_net}. Returns the labels that are not proved. Claims of the same structure
-# stand as they are; the rest go to SAT.
-proc prove_claims {claims work_dir} {
-  file mkdir $work_dir
-  set claims [lmap claim $claims {
-    lassign $claim label a0_net b0_net
-    if {![dict exists $::cut_affected $a0_net] && [struct_id a0 $a0_net] == [struct_id b0 $b0_net]} continue
-    set claim
-  }]
-  set ::structural_claims_left [llength $claims]
-  if {![llength $claims]} {
-    return {}
-  }
+# One miter: each claim's output is the XOR of its two nets, and the false claim is a leaf against its complement.
+# Returns the outputs' labels, the false claim last.
+proc write_miter {claims path} {
   set leaves {}
   set lines {}
   foreach {netlist prefix index} {a0 a 1 b0 b 2} {
     lappend lines {*}[proof_cone $netlist [lmap claim $claims {lindex $claim $index}] leaves]
   }
-  # One miter: each claim's output is the XOR of its two nets, and the false claim is a leaf against its complement.
   set sentinel [lindex [dict keys $leaves] 0]
   set outputs [lmap claim $claims {lindex $claim 0}]
   lappend outputs false
-  set file [open $work_dir/proof.v w]
+  set file [open $path w]
   puts $file "module miter ([join [concat [dict keys $leaves] [lmap label $outputs {string cat "\\d:$label "}]] {, }]);"
   foreach leaf [dict keys $leaves] {
     puts $file "  input $leaf;"
@@ -141,6 +130,23 @@ proc prove_claims {claims work_dir} {
   puts $file "  assign \\d:false  = $sentinel ^ ~$sentinel;"
   puts $file "endmodule"
   close $file
+  return $outputs
+}
+
+# claims: a list of {label a0_net b0_net}. Returns the labels that are not proved. Claims of the same structure
+# stand as they are; the rest go to SAT.
+proc prove_claims {claims work_dir} {
+  file mkdir $work_dir
+  set claims [lmap claim $claims {
+    lassign $claim label a0_net b0_net
+    if {![dict exists $::cut_affected $a0_net] && [struct_id a0 $a0_net] == [struct_id b0 $b0_net]} continue
+    set claim
+  }]
+  set ::structural_claims_left [llength $claims]
+  if {![llength $claims]} {
+    return {}
+  }
+  set outputs [write_miter $claims $work_dir/proof.v]
   # ABC's SAT sweep (fraig) merges the nets that it proves equal; a claim is proved when its output becomes the
   # constant 0. An output left otherwise, whether refuted or out of the sweep's limits, is not proved.
   if {[catch {exec yosys -q -l $work_dir/yosys.log -p "read_verilog $work_dir/proof.v; proc; opt_clean; aigmap; \
@@ -177,4 +183,53 @@ proc prove_claims {claims work_dir} {
     if {$label eq "false" || [dict exists $proved $label]} continue
     set label
   }]
+}
+
+# COUNTEREXAMPLES
+# Where the sample words agree on a claim that the proof refuses, the sample cannot tell its two nets apart, and a
+# search by value on it is blind. Yosys's SAT solver finds, for each claim, leaf values under which its nets
+# differ. Returns one dict a claim refuted, from the leaf's key in the sample (port:NET or register:NAME:PIN) to
+# 0 or 1; a claim that SAT proves gives none. The caller checks that each pattern shows in simulation.
+proc counterexamples {claims work_dir} {
+  file mkdir $work_dir
+  set outputs [write_miter $claims $work_dir/proof.v]
+  set script [open $work_dir/cex.ys w]
+  puts $script "read_verilog $work_dir/proof.v"
+  puts $script "proc"
+  foreach label [lrange $outputs 0 end-1] {
+    puts $script "sat -prove \\d:$label 0 -show-inputs -dump_json $work_dir/cex_$label.json miter"
+  }
+  close $script
+  if {[catch {exec yosys -q -l $work_dir/cex.log -s $work_dir/cex.ys 2>@1} output]} {
+    error "$::eco_label counterexamples: yosys failed ($work_dir/cex.log): [string range $output 0 400]"
+  }
+  set channel [open $work_dir/cex.log]
+  set log [read $channel]
+  close $channel
+  set solved [regexp -all {SAT proof finished - (?:model found: FAIL|no model found: SUCCESS)!} $log]
+  if {$solved != [llength $outputs] - 1} {
+    error "$::eco_label counterexamples: $solved of [expr {[llength $outputs] - 1}] SAT runs finished ($work_dir/cex.log)"
+  }
+  set patterns {}
+  foreach label [lrange $outputs 0 end-1] {
+    if {![file exists $work_dir/cex_$label.json]} continue
+    set channel [open $work_dir/cex_$label.json]
+    set text [read $channel]
+    close $channel
+    set pattern {}
+    foreach {-> name value} [regexp -all -inline {"name": "([^"]*)", "wave": "([01])} $text] {
+      if {[regexp {^p:(.*)$} $name -> net]} {
+        dict set pattern port:$net $value
+      } elseif {[regexp {^r:(.*):(\w+)$} $name -> register pin]} {
+        dict set pattern register:$register:$pin $value
+      } else {
+        error "$::eco_label counterexamples: leaf $name in $work_dir/cex_$label.json is neither a port nor a register"
+      }
+    }
+    if {![dict size $pattern]} {
+      error "$::eco_label counterexamples: no leaf values in $work_dir/cex_$label.json"
+    }
+    lappend patterns [list $label $pattern]
+  }
+  return $patterns
 }
