@@ -886,7 +886,12 @@ for cut points, A0 nets that take a B0 net as their new driver so that every
 register behind them agrees with B0, and copies B0 gates only for the rest.
 Candidates come from random simulation, and every cut, every A0 net taken for
 a B0 net and every register input left alone is proved by a SAT sweep of both
-netlists before the database changes (``eco/eco_proof.tcl``).
+netlists before the database changes (``eco/eco_proof.tcl``). A register input
+whose simulated values agree but whose proof fails is one that the random
+patterns never exercise, such as ECO 2's grant mask, which needs the wait count
+at exactly 8. For each such input the SAT solver gives a counterexample, which
+becomes one more simulation pattern, and the cut search starts over on the
+refined patterns.
 
 Bench runs ``test=superblock`` and ``test=host_wait`` check both rules. The
 reference model has a switch for each rule, off for A0, which the bench

@@ -159,9 +159,13 @@ build/l2p_top_b0/eco.md5: build/l2p_top_b0/1_synth.v build/l2p_top/6_final.gds b
   flow-inputs-changed | $(SIGNOFF_DIR)/l2p_top.verdict
 	$(call stamp,$(call B0_ECO_INPUTS,l2p_top) $(wildcard build/l2p_update_b0/views/*.lib build/l2p_update_b0/views/*.lef))
 
+# ECO 2 copies 217 gates and adds 4 flops, and the patch stage's setup repair then put in 80 buffers, 323 cells in
+# all against the 300 that an ECO may add (r31): its setup is mended by Vt swaps and sizing alone.
+ECO_ENV_l2p_top := ECO_SETUP_BUFFERS=0
+
 $(B0_OUTPUTS_5_2): build/%_b0/5_2_route.odb: build/%_b0/eco.md5
-	cd $(B0_TREE) && LEVEL=$* A0_DIR=$(CURDIR)/build/$* $(OPENROAD) eco/eco_b0.tcl > build/$*/logs/5_2_eco_b0.log 2>&1 \
-	  || (tail -20 $(B0_TREE)/build/$*/logs/5_2_eco_b0.log; exit 1)
+	cd $(B0_TREE) && LEVEL=$* A0_DIR=$(CURDIR)/build/$* $(ECO_ENV_$*) $(OPENROAD) eco/eco_b0.tcl > build/$*/logs/5_2_eco_b0.log 2>&1 \
+	  || (tail -20 build/$*/logs/5_2_eco_b0.log; exit 1)
 
 # The patched layout's repair sees estimated wires on the changed nets: ECO 1 read +5.7 ps there and -21.5 ps
 # once routed (r28). The level's ECO stage then closes it on extracted wires, as it closed A0, with Vt swaps on
@@ -170,14 +174,14 @@ B0_CLOSE_INPUTS := flow/eco.tcl flow/eco_ports.tcl flow/extract.tcl flow/partiti
 
 $(B0_OUTPUTS_5_3): build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
 	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/eco.tcl > build/$*/logs/5_3_eco.log 2>&1 \
-	  || (tail -20 $(B0_TREE)/build/$*/logs/5_3_eco.log; exit 1)
+	  || (tail -20 build/$*/logs/5_3_eco.log; exit 1)
 
 # FINISH, GDS AND VIEWS
 # The level's own scripts run in the tree, called here and not through the tree's make rules: make would follow a
 # B0 database's stamps back through the A0 stages and route the level from scratch (r27), even with -o.
 $(B0_OUTPUTS_FINAL): build/%_b0/6_final.odb: build/%_b0/5_3_eco.odb | $(B0_TREE)/ready
 	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/finish.tcl > build/$*/logs/6_finish.log 2>&1 \
-	  || (tail -20 $(B0_TREE)/build/$*/logs/6_finish.log; exit 1)
+	  || (tail -20 build/$*/logs/6_finish.log; exit 1)
 
 B0_GDS_l2p_top := build/l2p_bank/6_final.gds build/l2p_update/6_final.gds
 B0_LEF_l2p_top := build/l2p_bank/views/l2p_bank.lef build/l2p_update/views/l2p_update.lef
@@ -187,7 +191,7 @@ $(B0_OUTPUTS_GDS): build/%_b0/6_final.gds: build/%_b0/6_final.odb flow/stream.py
 	cd $(B0_TREE) && klayout -zz -rd design=$* -rd def_file=build/$*/6_final.def -rd gds_file=build/$*/6_final.gds \
 	  -rd lef_files="$(CELL_LEF) $(B0_LEF_$*)" -rd gds_files="$(CELL_GDS) $(B0_GDS_$*)" \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd allow_empty='fakeram7_.*' \
-	  -r flow/stream.py > build/$*/logs/6_stream.log 2>&1 || (tail -20 $(B0_TREE)/build/$*/logs/6_stream.log; exit 1)
+	  -r flow/stream.py > build/$*/logs/6_stream.log 2>&1 || (tail -20 build/$*/logs/6_stream.log; exit 1)
 	@cat build/$*_b0/reports/eco_b0_cells.txt build/$*_b0/reports/final_wns.txt
 
 $(B0_OUTPUTS_VIEWS): build/%_b0/views/abstract.done: build/%_b0/6_final.odb flow/l2p_top/views.tcl flow/merge_views.py

@@ -378,6 +378,10 @@ foreach name $new_registers {
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [db_name $name]]
   [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  # The global router takes only placed cells (GRT-0010, r31), so the flop stands on its neighbour until the new
+  # cells are placed in the whitespace.
+  $flop setLocation {*}[$nearest getLocation]
+  $flop setPlacementStatus PLACED
   lappend new_insts $flop
   lappend new_flops $flop
   dict lappend chain_entries [$nearest getName] $flop
@@ -988,7 +992,11 @@ dict for {name flops} $chain_entries {
   $si disconnect
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
-    set previous [db_output_net [$flop getName] QN]
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block eco_b0_output_[incr output_nets]]
+    }
+    set previous [$output getNet]
     dict set touched_nets [$previous getName] 1
   }
   $si connect $previous
@@ -1168,7 +1176,10 @@ report_worst_slack -min -digits 1 >> $reports/eco_b0_wns.txt
 # over paths that the change does not reach. Setup is repaired to 0 and hold to eco_hold_repair_margin.
 set eco_hold_repair_margin 5
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# ECO_SETUP_BUFFERS=0 mends setup by Vt swaps and sizing alone, for a patch whose copies leave little of the 300.
+set setup_buffering [expr {[info exists ::env(ECO_SETUP_BUFFERS)] ? $::env(ECO_SETUP_BUFFERS) : 1}]
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  {*}[expr {$setup_buffering ? {} : {-skip_buffering}}]
 repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent $hold_buffer_percent -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max -digits 1 >> $reports/eco_b0_wns.txt
@@ -1228,7 +1239,7 @@ dict for {name flops} $chain_entries {
   while {1} {
     set next ""
     foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         set next [$iterm getInst]
       }
     }
