@@ -1233,17 +1233,37 @@ if {$added + $moved > 300} {
 set chain_file [open $a0_dir/reports/scan_chains.txt]
 set chain_rows [split [string trimright [read $chain_file] \n] \n]
 close $chain_file
+# A chain's next flop is the one whose SI the QN reaches, through the hold buffers that the flow put on the way.
+proc scan_successor {flop} {
+  set queue [list [[$flop findITerm QN] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        return $load
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set grown {}
 dict for {name flops} $chain_entries {
   set flop [$block findInst $name]
-  while {1} {
-    set next ""
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} break
+  while {[set next [scan_successor $flop]] ne ""} {
     set flop $next
   }
   dict incr grown [$flop getName] [llength $flops]
