@@ -89,4 +89,11 @@ r30  3b91a10  l2p_top     signoff    +0.0105  0       +10.1  0         0    3,61
 r30  3b91a10  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878        r28's layout on 3b91a10, PASS
 r30  3b91a10  l2p_update  signoff    +0.0124  0       +9.2   0         0    823        r28's layout on 3b91a10, PASS
 r30  bafce85  update_b0   signoff    +0.0110  0       +10.4  0         0    827        ECO stage made again, 251 added, 7 moved, PASS
+r31  79dd8e1  l2p_top_b0  patch      +0.0000  0       +10.2  --        0    --         ECO 2: 1 cut, 217 copies, 241 added, 7 moved
+r31  79dd8e1  l2p_top_b0  finish     -0.0171  -0.067  +8.8   0         0    --         ECO stage 1,475 swaps, 33,015 cells, 71.6%
+r31  79dd8e1  l2p_top_b0  signoff    -0.0171  -0.067  +7.3   0         --   --         FAIL: slack; drc not run; 282 added, 7 moved
+r31  ec1a925  l2p_bank    release    +0.0041  0       +9.2   0         0    878        r28's layout, --release PASS
+r31  ec1a925  l2p_update  release    +0.0124  0       +9.2   0         0    823        r28's layout, --release PASS
+r31  7c9b5aa  l2p_top     release    +0.0105  0       +10.1  0         0    3,611      r30's layout, --release PASS
+r31  7c9b5aa  update_b0   release    +0.0110  0       +10.4  0         0    827        ECO 1, --release PASS
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

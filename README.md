@@ -17,17 +17,17 @@ update partition at the spine's south end, wide interfaces on the north edge.
 
 ## Targets
 
-Figures come from r30 (runs/r30_update_hold_and_top.rst) unless the run column
-says otherwise: the top's layout from 3b91a10 and bafce85, its sign-off and
-the partitions' sign-offs from 3b91a10, ECO 1's from bafce85. The partitions
-are r28's layouts, SIGNOFF PASS again with `--record` on the current RTL
-(runs/signoff.csv). The top was laid out again on 3b91a10, which bounds how
-long an update waits behind lookups, selects the read bus by its owner
-register, places each bank's read grant gates at its pins and clocks late
-port registers' gates from higher up the tree. The top is SIGNOFF PASS with
-`--record`, and its own checks pass. ECO 1's layout is SIGNOFF PASS on the
-current RTL. ECO 2 has not been laid out on r30's top, so B0 is not signed
-off.
+Figures come from r30 (runs/r30_update_hold_and_top.rst) and r31
+(runs/r31_eco2_top.rst) unless the run column says otherwise: the A0 top's
+layout from 3b91a10 and bafce85, its sign-off and the partitions' sign-offs
+from 3b91a10, ECO 1's from bafce85, ECO 2's layout from 79dd8e1. The
+partitions are r28's layouts, SIGNOFF PASS again with `--record` on the
+current RTL (runs/signoff.csv). The top was laid out again on 3b91a10, which
+bounds how long an update waits behind lookups, selects the read bus by its
+owner register, places each bank's read grant gates at its pins and clocks
+late port registers' gates from higher up the tree. Every A0 level and ECO 1
+are SIGNOFF PASS with `--release` (r31). ECO 2 is laid out and routed clean on
+r30's top, but its setup misses by 17.1 ps at SS, so B0 is not signed off.
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
@@ -40,16 +40,16 @@ off.
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
 | bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r30 | A0's bank |
 | update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r30 | ECO 1: +11.0 ps / +10.4 ps (r30) |
-| top setup at SS / hold at FF | >= 0 | +10.5 ps / +10.1 ps | r30 | not built |
-| top port skew at SS | <= 55.6 ps | 40.6 ps, 0 of 1,471 port registers over | r30 | not built |
-| flat timing across the levels | >= 0 | func +10.5 ps setup at SS, +3.7 ps hold at FF; shift +74.8 / +3.7 ps | r30 | not built |
-| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r30 | ECO 1 clean (r30) |
-| SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 8.3% (r30) | r23, r30 | not built |
-| utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r30 | ECO 1: 51.1% (r30) |
+| top setup at SS / hold at FF | >= 0 | +10.5 ps / +10.1 ps | r30 | ECO 2: -17.1 ps / +7.3 ps, not signed off (r31) |
+| top port skew at SS | <= 55.6 ps | 40.6 ps, 0 of 1,471 port registers over | r30 | ECO 2: 41.3 ps (r31) |
+| flat timing across the levels | >= 0 | func +10.5 ps setup at SS, +3.7 ps hold at FF; shift +74.8 / +3.7 ps | r30 | not run |
+| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r30 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
+| SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 8.3% (r30) | r23, r30 | not counted |
+| utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r30 | ECO 1: 51.1% (r30); ECO 2: 71.6% (r31) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
 | die | near 2:1, <= 143,600 um2 | 538.65 x 266.49 um (2.02) | r23 | frozen |
-| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16%, top 0.50% | r30 | ECO 1: 0.16% (r30) |
-| ECO cells added or moved | <= 300 each | | | ECO 1: 251 added, 7 moved (r30) |
+| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16%, top 0.50% | r30 | ECO 1: 0.16% (r30); ECO 2 not run |
+| ECO cells added or moved | <= 300 each | | | ECO 1: 251 added, 7 moved (r30); ECO 2: 282 added, 7 moved (r31) |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
 macro path is an estimate.
@@ -74,15 +74,25 @@ Closed:
   database (r29)
 - ECO 1: SIGNOFF PASS of `l2p_update_b0` with `--record` on bafce85 (r30),
   equivalence and the RTL check included, from A0's routed update partition
+- release: `signoff run --release` is SIGNOFF PASS for `l2p_bank`,
+  `l2p_update`, `l2p_top` and `l2p_update_b0` (r31), and `make handoff` wrote
+  the A0 views of all three levels with each mode's case analysis checked
+- ECO 2's patch on r30's top: the ECO script now refines its random patterns
+  by SAT counterexamples where a proof opens inputs whose patterns agreed, and
+  proves one cut point, 217 copied gates and 4 new flops; it adds 282 cells
+  and moves 7 (sign-off's counts), and routes with 0 markers (r31)
 
 Open:
-- ECO 2 has not been laid out on r30's top. Its cut search now stops at the
-  first candidate that proves all that a cut claims (ECO 1's plan is
-  unchanged by it) and reached 65 cut points on r30's top in about 20
-  minutes, but the search after its first proof round, through candidates
-  that fail, had not ended when r30 stopped
-- the B0 top, the own checks on the B0 levels, the hand-off of both
-  steppings and the release
+- ECO 2's top misses setup by 17.1 ps at SS (r31, sign-off's slack check):
+  five paths from `command_lock_segment[9]` through nine copied gates of B0's
+  lock compare tree to `u_gc_port.second_lba`. The copy is 181 gates because
+  B0's synthesis folds the grant mask into that tree, and three of its gates on
+  the path are still RVT. Its partial sign-off passed equiv, frozen, clocks,
+  LVS and routing; power, ir and levels stopped on `macro.report:
+  build/signoff/l2p_update_b0 is empty or is not a file` in that `--only` run,
+  and drc, the function checks and the own checks on the B0 top were not run
+- B0's sign-off, B0's hand-off and B0's release, which wait for ECO 2's
+  timing
 - the update hold case's bound (172 cycles at EPG 8, 332 at EPG 4) would pass
   a hold that is bounded but longer than 12 cycles; with a bank conflict of
   more than 12 cycles (A0 gives the bank to GC), a later update can lock a
