@@ -137,6 +137,8 @@ b0-synth-l2p_update b0-synth-l2p_top: $(B0_TREE)/ready
 # prerequisite is not yet built loses to one whose prerequisite exists, and the A0 rule for 5_3_eco.odb ran in
 # build/l2p_top_b0 once ECO 2's stamp was written (r31).
 B0_ECO_LEVELS := l2p_update l2p_top
+# Levels whose close stage is followed by the Vt stage (below)
+B0_VT_LEVELS := l2p_top
 B0_OUTPUTS_5_2 := $(B0_ECO_LEVELS:%=build/%_b0/5_2_route.odb)
 B0_OUTPUTS_5_3 := $(B0_ECO_LEVELS:%=build/%_b0/5_3_eco.odb)
 B0_OUTPUTS_FINAL := $(B0_ECO_LEVELS:%=build/%_b0/6_final.odb)
@@ -172,9 +174,26 @@ $(B0_OUTPUTS_5_2): build/%_b0/5_2_route.odb: build/%_b0/eco.md5
 # failing paths, buffers for slew and hold, and every net routed again.
 B0_CLOSE_INPUTS := flow/eco.tcl flow/eco_ports.tcl flow/extract.tcl flow/partition_inputs.tcl flow/route_markers.tcl
 
-$(B0_OUTPUTS_5_3): build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
+$(filter-out $(B0_VT_LEVELS:%=build/%_b0/5_3_eco.odb),$(B0_OUTPUTS_5_3)): build/%_b0/5_3_eco.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
 	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/eco.tcl > build/$*/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 build/$*/logs/5_3_eco.log; exit 1)
+
+# VT STAGE
+# The close stage's full route moves delays after its Vt swaps: ECO 2 read -9.1 ps at SS before that route and
+# -17.1 ps after it (r31). On the top, eco/eco_vt.tcl then swaps Vt on the routed database's own extracted wires,
+# which needs no new route: the close stage's database is kept as 5_3_close.odb, and the Vt stage writes
+# 5_3_eco.odb, which the finish reads. ECO 1 finishes from its close stage, as laid out and signed off in r30.
+B0_OUTPUTS_CLOSE := $(B0_VT_LEVELS:%=build/%_b0/5_3_close.odb)
+.PRECIOUS: build/%_b0/5_3_close.odb
+
+$(B0_OUTPUTS_CLOSE): build/%_b0/5_3_close.odb: build/%_b0/5_2_route.odb $(B0_CLOSE_INPUTS) | $(B0_TREE)/ready
+	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) flow/eco.tcl > build/$*/logs/5_3_eco.log 2>&1 \
+	  || (tail -20 build/$*/logs/5_3_eco.log; exit 1)
+	mv build/$*_b0/5_3_eco.odb $@
+
+$(B0_VT_LEVELS:%=build/%_b0/5_3_eco.odb): build/%_b0/5_3_eco.odb: build/%_b0/5_3_close.odb eco/eco_vt.tcl | $(B0_TREE)/ready
+	cd $(B0_TREE) && LEVEL=$* $(OPENROAD) eco/eco_vt.tcl > build/$*/logs/5_3_vt.log 2>&1 \
+	  || (tail -20 build/$*/logs/5_3_vt.log; exit 1)
 
 # FINISH, GDS AND VIEWS
 # The level's own scripts run in the tree, called here and not through the tree's make rules: make would follow a

@@ -37,7 +37,7 @@ name = "l2p_update"
 lef = "build/l2p_update_b0/views/l2p_update.lef"
 gds = "build/l2p_update_b0/6_final.gds"
 # The B0 partition's own run, which the check of levels reads in place of A0's
-report = "build/signoff/l2p_update_b0"
+report = "build/signoff/l2p_update_b0/report.json"
 lib = { slow = "build/l2p_update_b0/views/l2p_update_slow.lib", typical = "build/l2p_update_b0/views/l2p_update_typical.lib", fast = "build/l2p_update_b0/views/l2p_update_fast.lib" }
 
 [[mode]]
