@@ -893,6 +893,16 @@ at exactly 8. For each such input the SAT solver gives a counterexample, which
 becomes one more simulation pattern, and the cut search starts over on the
 refined patterns.
 
+Each patched level is then closed by its own ECO stage, as A0 was: Vt swaps
+on the paths that fail on extracted wires, buffers for slew and hold, and
+every net routed again. On the top a Vt stage follows on the routed database
+(``eco/eco_vt.tcl``): it extracts the new route, swaps the cells of the paths
+that still come within the stage's setup margins to a faster Vt of the same
+footprint, which moves no wire or pin, and puts back any swap whose cell then
+carries a hold path within the hold margin. A Vt swap changes a cell's
+master only: sign-off counts it as resized, not as added or moved (r31: 282
+added, 7 moved, 1,013 resized).
+
 Bench runs ``test=superblock`` and ``test=host_wait`` check both rules. The
 reference model has a switch for each rule, off for A0, which the bench
 patches turn on. ``test=host_wait`` takes each lookup's grant cycle from its

@@ -96,4 +96,7 @@ r31  ec1a925  l2p_bank    release    +0.0041  0       +9.2   0         0    878 
 r31  ec1a925  l2p_update  release    +0.0124  0       +9.2   0         0    823        r28's layout, --release PASS
 r31  7c9b5aa  l2p_top     release    +0.0105  0       +10.1  0         0    3,611      r30's layout, --release PASS
 r31  7c9b5aa  update_b0   release    +0.0110  0       +10.4  0         0    827        ECO 1, --release PASS
+r32  09bab83  l2p_bank    signoff    +0.0041  0       +9.2   0         0    878        rebuilt on a new machine, PASS
+r32  09bab83  l2p_top     finish     +0.0120  0       +10.2  --        --   --         rebuilt, as r30's finish row
+r32  09bab83  update_b0   finish     +0.0106  0       +8.7   --        --   --         ECO 1 rebuilt, same plan
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

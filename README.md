@@ -83,6 +83,11 @@ Closed:
   and moves 7 (sign-off's counts), and routes with 0 markers (r31)
 
 Open:
+- r32 (runs/r32_rebuild.rst, 7056167) rebuilt every level on a new machine:
+  the bank is SIGNOFF PASS again with r30's figures; the A0 top, the update
+  partition and ECO 1 are laid out again but not signed off again; ECO 2 has
+  not run on the rebuilt top, and its new Vt stage (`eco/eco_vt.tcl`) has run
+  only on a trial database
 - ECO 2's top misses setup by 17.1 ps at SS (r31, sign-off's slack check):
   five paths from `command_lock_segment[9]` through nine copied gates of B0's
   lock compare tree to `u_gc_port.second_lba`. The copy is 181 gates because
