@@ -31,10 +31,46 @@ proc partitions {} {
   return [expr {[info exists ::partitions] ? $::partitions : {}}]
 }
 
+# CUT SPACING
+# The kit's design rule manual asks these spacings, in nm and in any direction, between cuts of V4 to V7 (rules
+# V4.S.1-2-3 to V7.S.1-2-3). The kit's technology LEF gives V6 only 34 nm, the default of its spacing table, and
+# the router placed V6 cuts 34 to 45 nm apart on the top. Any LEF spacing below the manual's is raised to it in
+# the database, which every later stage inherits.
+set manual_cut_spacing {V4 33 V5 33 V6 45 V7 45}
+
+proc raise_cut_spacing {} {
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  dict for {name nm} $::manual_cut_spacing {
+    set layer [$tech findLayer $name]
+    set least [expr {round($nm * $dbu / 1000.0)}]
+    set rules 0
+    foreach rule [$layer getTechLayerCutSpacingTableDefRules] {
+      if {![$rule isDefaultValid]} continue
+      incr rules
+      if {[$rule getDefault] < $least} {
+        puts "cut spacing $name: spacing table default [$rule getDefault] raised to $least dbu"
+        $rule setDefault $least
+      }
+    }
+    foreach rule [$layer getV54SpacingRules] {
+      incr rules
+      if {[$rule getSpacing] < $least} {
+        puts "cut spacing $name: spacing [$rule getSpacing] raised to $least dbu"
+        $rule setSpacing $least
+      }
+    }
+    if {!$rules} {
+      error "cut spacing $name: the technology LEF has no spacing rule to raise"
+    }
+  }
+}
+
 # LIBRARIES
 # The first Vt gives flops, tie cells and clock buffers; the others are there for timing repair.
 proc read_platform {vts macros} {
   read_lef $::lef_dir/asap7_tech_1x_201209.lef
+  raise_cut_spacing
   foreach vt $vts {
     read_lef [cell_lef $vt]
   }
