@@ -137,3 +137,30 @@ hold-buffers-%: build/%/6_final.odb
 	HOLD_REPORT=$(OWN_DIR)/hold_buffers/$*.txt LEVEL=$* $(OPENROAD) scripts/hold_buffers.tcl \
 	  > $(OWN_DIR)/hold_buffers/$*.log 2>&1 || (tail -20 $(OWN_DIR)/hold_buffers/$*.log; exit 1)
 	@cat $(OWN_DIR)/hold_buffers/$*.txt
+
+# CUT SPACING
+# The kit's design rule manual asks 33 nm between V4 or V5 cuts and 45 nm between V6 or V7 cuts, in any direction.
+# The sign-off command's drc reads only some windows of a die this large, and its deck passed V6 cuts closer than
+# that at corners, so this check measures every cut of V4 to V7 in the whole GDS (scripts/cut_spacing.py). Below
+# M7 a level has no V6 or V7, and no level routes above M7.
+CUT_DIR := $(OWN_DIR)/cuts
+CUT_EMPTY_l2p_bank := V6,V7
+CUT_EMPTY_l2p_update := V6,V7
+CUT_EMPTY_l2p_top := V7
+
+.PHONY: check-cuts-bad
+check-cuts-%: build/%/6_final.gds
+	@mkdir -p $(CUT_DIR)
+	python3 scripts/cut_spacing.py $* $< --allow-empty $(CUT_EMPTY_$*) --report $(CUT_DIR)/$*.txt
+
+# The fixture's good GDS, with cuts at the rules' spacings, must pass; its bad one, with two V6 pairs 45 nm short
+# (one corner to corner), must fail on those two pairs.
+check-cuts-bad:
+	@mkdir -p $(CUT_DIR)/fixture
+	python3 scripts/cut_spacing_fixture.py $(CUT_DIR)/fixture
+	python3 scripts/cut_spacing.py fixture_good $(CUT_DIR)/fixture/good.gds
+	@if python3 scripts/cut_spacing.py fixture_bad $(CUT_DIR)/fixture/bad.gds > $(CUT_DIR)/fixture/bad.txt; then \
+	  cat $(CUT_DIR)/fixture/bad.txt; echo "cut_spacing passed V6 cuts 42.4 and 44 nm apart"; exit 1; \
+	fi
+	grep "^FAIL V6 .* 2 pairs closer (least 42.4 nm)" $(CUT_DIR)/fixture/bad.txt
+	grep -q "^cut_spacing fixture_bad: FAIL$$" $(CUT_DIR)/fixture/bad.txt
