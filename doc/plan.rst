@@ -272,6 +272,28 @@ Routing layers
 The partitions route M1 to M6 with their supply pins on M6. The top routes M1 to
 M7 and crosses a partition only on M7.
 
+The kit's design rule manual asks 45 nm between V6 cuts in any direction
+(V6.S.1-2-3), and its technology LEF gives the router only 34 nm. The flow
+raises the LEF's spacing of any cut layer from V4 to V7 that lies below the
+manual's to the manual's when it reads the LEF (``raise_cut_spacing`` in
+``flow/lib/platform.tcl``); only V6 changes. The top's supply vias between M6
+and M7 keep a cut pitch of 78 nm (46 nm gaps). Since the sign-off command's drc
+reads only some windows of the top's die, the project's own check
+(``make check-cuts-LEVEL``) measures every cut of V4 to V7 in each level's GDS.
+
+The manual sets the spacing of M1 to M3 by the lengths of the facing edges:
+18 nm between long edges (over 36 nm), 25 nm from a tip (36 nm or less) to a
+long edge, 27 nm between middle tips (24 to 36 nm), 31 nm between tips where
+one is under 24 nm, and 20 nm corner to corner. The deck that sign-off's drc
+runs misses some of these gaps at short edges, and reads only some windows of a
+large die. ``make check-edges-LEVEL`` measures every
+facing pair of edges of M1 to M3 in each level's GDS. The classes that the
+flow's own gcd example for this kit breaks, laid out by the stock flow and
+measured by the same script (``make stock-edges``), are counted and not judged:
+M1.S.2, M1.S.4, M1.S.5 and M1.S.6, between the kit's cells and the vias onto
+their pins, and M3.S.2, between the supply grid's via stacks from M2 and signal
+wires.
+
 Utilization
 ~~~~~~~~~~~
 

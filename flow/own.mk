@@ -140,9 +140,8 @@ hold-buffers-%: build/%/6_final.odb
 
 # CUT SPACING
 # The kit's design rule manual asks 33 nm between V4 or V5 cuts and 45 nm between V6 or V7 cuts, in any direction.
-# The sign-off command's drc reads only some windows of a die this large, and its deck passed V6 cuts closer than
-# that at corners, so this check measures every cut of V4 to V7 in the whole GDS (scripts/cut_spacing.py). Below
-# M7 a level has no V6 or V7, and no level routes above M7.
+# The sign-off command's drc reads only some windows of a die this large, so this check measures every cut of V4
+# to V7 in the whole GDS (scripts/cut_spacing.py). Below M7 a level has no V6 or V7, and no level routes above M7.
 CUT_DIR := $(OWN_DIR)/cuts
 CUT_EMPTY_l2p_bank := V6,V7
 CUT_EMPTY_l2p_update := V6,V7
@@ -164,3 +163,43 @@ check-cuts-bad:
 	fi
 	grep "^FAIL V6 .* 2 pairs closer (least 42.4 nm)" $(CUT_DIR)/fixture/bad.txt
 	grep -q "^cut_spacing fixture_bad: FAIL$$" $(CUT_DIR)/fixture/bad.txt
+
+# EDGE SPACING OF M1 TO M3
+# The design rule manual sets the spacing of M1 to M3 by the lengths of the facing edges (S.1 to S.5) and corner
+# to corner (S.6). The deck that sign-off's drc runs misses some of these gaps at short edges, and sign-off reads
+# only some windows of a large die, so this check measures every facing pair of edges in the whole GDS
+# (scripts/edge_spacing.py).
+# Stock classes: the flow's own gcd example for this kit, laid out by the stock flow and measured by the same
+# script (make stock-edges), breaks M1.S.2, M1.S.4, M1.S.5 and M1.S.6 (between the kit's cells and the vias onto
+# their pins) and M3.S.2 (the supply grid's via stacks from M2 beside signal wires); the requirements allow no
+# class of error beyond a stock block's, so those are counted and not judged.
+EDGE_DIR := $(OWN_DIR)/edges
+EDGE_STOCK := M1.S.2,M1.S.4,M1.S.5,M1.S.6,M3.S.2
+
+.PHONY: check-edges-bad stock-edges
+check-edges-%: build/%/6_final.gds
+	@mkdir -p $(EDGE_DIR)
+	python3 scripts/edge_spacing.py $* $< --stock $(EDGE_STOCK) --report $(EDGE_DIR)/$*.txt
+
+# The fixture's good GDS, with one pair a rule at its spacing on M1 to M3, must pass; its bad one, which adds on
+# M2 one pair a rule 1 nm short, must fail on each of the six rules.
+check-edges-bad:
+	@mkdir -p $(EDGE_DIR)/fixture
+	python3 scripts/edge_spacing_fixture.py $(EDGE_DIR)/fixture
+	python3 scripts/edge_spacing.py fixture_good $(EDGE_DIR)/fixture/good.gds
+	@if python3 scripts/edge_spacing.py fixture_bad $(EDGE_DIR)/fixture/bad.gds > $(EDGE_DIR)/fixture/bad.txt; then \
+	  cat $(EDGE_DIR)/fixture/bad.txt; echo "edge_spacing passed M2 pairs 1 nm under each rule"; exit 1; \
+	fi
+	@for rule in 1 2 3 4 5 6; do grep "^FAIL M2.S.$$rule " $(EDGE_DIR)/fixture/bad.txt || exit 1; done
+	@if grep -q "^FAIL M[13]" $(EDGE_DIR)/fixture/bad.txt; then echo "edge_spacing failed M1 or M3 of the fixture"; exit 1; fi
+	grep -q "^edge_spacing fixture_bad: FAIL$$" $(EDGE_DIR)/fixture/bad.txt
+
+# The stock baseline: the flow's gcd example for this kit, built by the stock flow in build/stock, measured with
+# no rule left out. Not part of sign-off or CI; it decides EDGE_STOCK.
+STOCK_DIR := $(abspath build/stock)
+stock-edges:
+	@mkdir -p $(STOCK_DIR)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(STOCK_DIR) \
+	  NUM_CORES=2 FLOW_VARIANT=base > $(STOCK_DIR)/gcd.log 2>&1 || (tail -20 $(STOCK_DIR)/gcd.log; exit 1)
+	-python3 scripts/edge_spacing.py stock_gcd $(STOCK_DIR)/results/asap7/gcd/base/6_final.gds \
+	  --report $(STOCK_DIR)/gcd_edges.txt
