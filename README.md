@@ -26,8 +26,12 @@ current RTL (runs/signoff.csv). The top was laid out again on 3b91a10, which
 bounds how long an update waits behind lookups, selects the read bus by its
 owner register, places each bank's read grant gates at its pins and clocks
 late port registers' gates from higher up the tree. Every A0 level and ECO 1
-are SIGNOFF PASS with `--release` (r31). ECO 2 is laid out and routed clean on
-r30's top, but its setup misses by 17.1 ps at SS, so B0 is not signed off.
+are SIGNOFF PASS with `--release` (r31), but r30's top GDS breaks the design
+rule manual's V6 cut spacing, which sign-off's windows did not cover, so the
+top is being laid out again with the rule (r33, layout inputs of 7566876; the
+partitions' sign-off figures of r33 on a3d9ccb equal r30's). ECO 2 is laid out
+and routed on r30's top, but its setup misses by 17.1 ps at SS, so B0 is not
+signed off.
 
 | target | limit | A0 | run | B0 |
 |---|---|---|---|---|
@@ -43,7 +47,7 @@ r30's top, but its setup misses by 17.1 ps at SS, so B0 is not signed off.
 | top setup at SS / hold at FF | >= 0 | +10.5 ps / +10.1 ps | r30 | ECO 2: -17.1 ps / +7.3 ps, not signed off (r31) |
 | top port skew at SS | <= 55.6 ps | 40.6 ps, 0 of 1,471 port registers over | r30 | ECO 2: 41.3 ps (r31) |
 | flat timing across the levels | >= 0 | func +10.5 ps setup at SS, +3.7 ps hold at FF; shift +74.8 / +3.7 ps | r30 | not run |
-| DRC, LVS, routing, antennas | clean | clean at every level | r28 (partitions), r30 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
+| DRC, LVS, routing, antennas | clean | partitions: sign-off clean and own spacing checks pass (r33); top: see Status, V6 cut spacing | r33 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
 | SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 8.3% (r30) | r23, r30 | not counted |
 | utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r30 | ECO 1: 51.1% (r30); ECO 2: 71.6% (r31) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
@@ -66,16 +70,20 @@ Closed:
   `test=ordering`, r30), the ring crossing under reset clears at skewed times
   (`make cdc-reset`, event-driven), and the hand-off SDC's case analysis
   (checked in the hand-off rules)
-- A0: SIGNOFF PASS of both partitions and of the top with `--record` on
-  3b91a10 (r30), and the top's own checks: scan shift, four-state, flat
-  timing in both modes at SS and FF, and the outline check
+- A0 partitions: SIGNOFF PASS with `--record` on 3b91a10 (r30), and again
+  on a3d9ccb with the V6 rule in the flow (r33, same figures), with both own
+  spacing checks passing on their GDS
+- A0 top of r30: SIGNOFF PASS with `--record` on 3b91a10, and its own checks
+  (scan shift, four-state, flat timing in both modes at SS and FF, outline);
+  its GDS broke V6.S.1-2-3 (see Open), so its DRC is not closed
 - the ECO script proves every A0 net that it takes for a B0 net, every cut
   point and every register input that it leaves alone, before it changes the
   database (r29)
 - ECO 1: SIGNOFF PASS of `l2p_update_b0` with `--record` on bafce85 (r30),
   equivalence and the RTL check included, from A0's routed update partition
 - release: `signoff run --release` is SIGNOFF PASS for `l2p_bank`,
-  `l2p_update`, `l2p_top` and `l2p_update_b0` (r31), and `make handoff` wrote
+  `l2p_update`, `l2p_top` and `l2p_update_b0` (r31; the top's GDS with the V6
+  fault above), and `make handoff` wrote
   the A0 views of all three levels with each mode's case analysis checked
 - ECO 2's patch on r30's top: the ECO script now refines its random patterns
   by SAT counterexamples where a proof opens inputs whose patterns agreed, and
@@ -83,11 +91,25 @@ Closed:
   and moves 7 (sign-off's counts), and routes with 0 markers (r31)
 
 Open:
-- r32 (runs/r32_rebuild.rst, 7056167) rebuilt every level on a new machine:
-  the bank is SIGNOFF PASS again with r30's figures; the A0 top, the update
-  partition and ECO 1 are laid out again but not signed off again; ECO 2 has
-  not run on the rebuilt top, and its new Vt stage (`eco/eco_vt.tcl`) has run
-  only on a trial database
+- V6 cut spacing (issue 39): the top's GDS of r30 to r32 had V6 cuts closer
+  than the design rule manual's 45 nm (V6.S.1-2-3), at (187.472, 142.124) um
+  among others, since the technology LEF gives the router 34 nm; sign-off's
+  drc reads only some windows of the top's die and did not show it. The flow
+  now gives the router 45 nm (7566876). r33 (runs/r33_cut_spacing.rst) laid
+  the partitions out again with it: both are SIGNOFF PASS with r30's figures
+  and pass both own spacing checks. The A0 top is being laid out again; until
+  its GDS passes `make check-cuts-l2p_top` and its sign-off, the top's DRC is
+  open, and ECO 2 and B0's top wait for it
+- own spacing checks over the whole GDS stand in where sign-off's drc reads
+  windows: `check-cuts-LEVEL` (V4 to V7 cuts in any direction) and
+  `check-edges-LEVEL` (M1 to M3 by edge length, S.1 to S.6); classes that the
+  stock gcd example breaks (M1.S.2, M1.S.4, M1.S.5, M1.S.6, M3.S.2) are counted
+  and not judged. Not measured by any own check: V1 to V3 corner spacing (a
+  probe found V2 pairs 25.5 nm corner to corner in the stock gcd, where the
+  manual asks 23 to 30 nm by end-cap), M4 to M7 tip-to-tip spacing, and every
+  other rule outside sign-off's windows
+- ECO 2 has not run on a rebuilt top, and its Vt stage (`eco/eco_vt.tcl`) has
+  run only on a trial database (r32)
 - ECO 2's top misses setup by 17.1 ps at SS (r31, sign-off's slack check):
   five paths from `command_lock_segment[9]` through nine copied gates of B0's
   lock compare tree to `u_gc_port.second_lba`. The copy is 181 gates because
@@ -113,19 +135,21 @@ Open:
 ## Use
 
 Tools: the `signoff` command (the project's sign-off), Yosys with read_slang,
-OpenROAD, KLayout, Verilator, Icarus Verilog, ImageMagick's `convert` for the
+OpenROAD, KLayout with its Python module (`klayout.db`), Verilator, Icarus Verilog, ImageMagick's `convert` for the
 pictures, and rumur for the models. The ASAP7 platform is read where it lies
 (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: function sign-off at every level, the ring crossing's event-driven reset bench (`make cdc-reset`), the bank through global placement with its floorplan check and its deliberate failure, and `signoff run --early` at every level |
+| `make test` | the CI checks: function sign-off at every level, the ring crossing's event-driven reset bench (`make cdc-reset`), the bank through global placement with its floorplan check and its deliberate failure, the deliberate failures of both spacing checks on their fixtures, and `signoff run --early` at every level |
 | `make signoff` | every level to GDS, A0 and then B0, `signoff run` at each, then the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make place-LEVEL` ... `final-LEVEL` | one level's flow into build/LEVEL |
 | `make eco-l2p_update`, `eco-l2p_top` | a B0 ECO on the level's routed A0 database, into build/LEVEL_b0 |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, A0 and B0 |
 | `make bench`, `bench-b0`, `bench-b0-bad` | the bench on A0 and B0, and B0's broken copies |
 | `make scan-shift-LEVEL`, `four-state`, `flat-timing`, `check-outline-LEVEL`, `hold-buffers-LEVEL` | the project's own checks and reports |
+| `make check-cuts-LEVEL`, `check-edges-LEVEL` | cut spacing of V4 to V7 and edge spacing of M1 to M3 over a level's whole GDS (reports in build/own) |
+| `make stock-edges` | the flow's gcd example built by the stock flow and measured by the edge spacing check, which sets its stock classes |
 | `make model`, `doc-pictures` | the Murphi models, the layout pictures |
 
 `build` may be a link to a scratch folder. Stages are stamped with the md5 of
