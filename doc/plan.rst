@@ -276,7 +276,9 @@ The kit's design rule manual asks 45 nm between V6 cuts in any direction
 (V6.S.1-2-3), and its technology LEF gives the router only 34 nm. The flow
 raises the LEF's spacing of any cut layer from V4 to V7 that lies below the
 manual's to the manual's when it reads the LEF (``raise_cut_spacing`` in
-``flow/lib/platform.tcl``); only V6 changes. The top's supply vias between M6
+``flow/lib/platform.tcl``); only V6 changes. The router does not hold two
+cuts of one net under one M7 jog to it: the top of r33 has one such pair, 40 nm
+apart, a listed miss. The top's supply vias between M6
 and M7 keep a cut pitch of 78 nm (46 nm gaps). Since the sign-off command's drc
 reads only some windows of the top's die, the project's own check
 (``make check-cuts-LEVEL``) measures every cut of V4 to V7 in each level's GDS.

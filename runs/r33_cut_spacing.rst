@@ -70,4 +70,27 @@ measures V1 to V3.
 Top
 ---
 
-Not yet laid out when this record was written.
+The A0 top was laid out from 17:00 to 21:08 (detailed route 0 markers after 57 iterations; the close stage swapped
+1,647 cells to a faster Vt and routed again with 0 markers). Its final report reads setup +12.0 ps at SS and hold
++10.2 ps at FF, the same as r32's.
+
+``make check-cuts-l2p_top`` on its ``6_final.gds``::
+
+    PASS V4 (45/0) V4.S.1-2-3 33 nm: 842349 cut shapes, 280783 merged cuts, 0 pairs closer, 0 merged cuts not rectangular
+    PASS V5 (55/0) V5.S.1-2-3 33 nm: 169131 cut shapes, 56377 merged cuts, 0 pairs closer, 0 merged cuts not rectangular
+    FAIL V6 (65/0) V6.S.1-2-3 45 nm: 142637 cut shapes, 142637 merged cuts, 1 pairs closer (least 40.0 nm), 0 merged cuts not rectangular
+    V7 (75/0) V7.S.1-2-3 45 nm: no cut in the layout (allowed)
+      V6 V6.S.1-2-3: 40.0 nm between (187.456, 142.072)-(187.488, 142.104) and (187.456, 142.144)-(187.488, 142.176) um
+    cut_spacing l2p_top: FAIL
+
+The one pair left is the place of issue 39, (187.472, 142.124) um. Read from the GDS: one signal net leaves
+``u_bank0``'s M6 pin at y 142.072 to 142.104 um, rises by a V6 cut at x 187.456 to 187.488 um to a 104 nm M7 jog,
+and comes down by a second V6 cut onto the next M6 track (y 142.144 to 142.176 um), whence a V5 cut takes it to
+M5. Both cuts are on one net and under one M7 shape. Of the other 142,635 V6 cuts none is closer than 45 nm.
+The router reported no marker here with the raised spacing in its technology, so it does not hold this same-net
+pair to that spacing; that is read from the layout and the router's report, not from the router's source. The
+mend, a same-net rule that the router keeps or a scripted ECO stage that moves the jog on the routed database,
+is not made.
+
+The top's sign-off was not run in r33. ``signoff run signoff/l2p_top.toml --only drc --seed 1`` was started at
+21:19 and had not ended when this record was written.

@@ -28,8 +28,9 @@ owner register, places each bank's read grant gates at its pins and clocks
 late port registers' gates from higher up the tree. Every A0 level and ECO 1
 are SIGNOFF PASS with `--release` (r31), but r30's top GDS breaks the design
 rule manual's V6 cut spacing, which sign-off's windows did not cover, so the
-top is being laid out again with the rule (r33, layout inputs of 7566876; the
-partitions' sign-off figures of r33 on a3d9ccb equal r30's). ECO 2 is laid out
+levels were laid out again with the rule (r33, layout inputs of 7566876; the
+partitions' sign-off figures of r33 on a3d9ccb equal r30's, and the top still
+has one V6 pair 40 nm apart). ECO 2 is laid out
 and routed on r30's top, but its setup misses by 17.1 ps at SS, so B0 is not
 signed off.
 
@@ -47,7 +48,7 @@ signed off.
 | top setup at SS / hold at FF | >= 0 | +10.5 ps / +10.1 ps | r30 | ECO 2: -17.1 ps / +7.3 ps, not signed off (r31) |
 | top port skew at SS | <= 55.6 ps | 40.6 ps, 0 of 1,471 port registers over | r30 | ECO 2: 41.3 ps (r31) |
 | flat timing across the levels | >= 0 | func +10.5 ps setup at SS, +3.7 ps hold at FF; shift +74.8 / +3.7 ps | r30 | not run |
-| DRC, LVS, routing, antennas | clean | partitions: sign-off clean and own spacing checks pass (r33); top: see Status, V6 cut spacing | r33 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
+| DRC, LVS, routing, antennas | clean | partitions: sign-off clean and own spacing checks pass; top: one V6 pair 40 nm apart (V6.S.1-2-3 asks 45), a miss | r33 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
 | SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 8.3% (r30) | r23, r30 | not counted |
 | utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r30 | ECO 1: 51.1% (r30); ECO 2: 71.6% (r31) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
@@ -96,10 +97,14 @@ Open:
   among others, since the technology LEF gives the router 34 nm; sign-off's
   drc reads only some windows of the top's die and did not show it. The flow
   now gives the router 45 nm (7566876). r33 (runs/r33_cut_spacing.rst) laid
-  the partitions out again with it: both are SIGNOFF PASS with r30's figures
-  and pass both own spacing checks. The A0 top is being laid out again; until
-  its GDS passes `make check-cuts-l2p_top` and its sign-off, the top's DRC is
-  open, and ECO 2 and B0's top wait for it
+  every level out again with it: both partitions are SIGNOFF PASS with r30's
+  figures and pass both own spacing checks. The A0 top (final report +12.0 ps
+  setup, +10.2 ps hold) still fails `make check-cuts-l2p_top` on one pair at
+  that place: two V6 cuts 40.0 nm apart on one net, under one M7 jog next to
+  `u_bank0`'s M6 pin; its other 142,635 V6 cuts keep 45 nm. The router does
+  not hold a same-net pair to the raised spacing. The mend (a same-net rule or
+  a scripted ECO stage on the routed database) is not made, the top's sign-off
+  was not run on this layout, and ECO 2 and B0's top wait for it
 - own spacing checks over the whole GDS stand in where sign-off's drc reads
   windows: `check-cuts-LEVEL` (V4 to V7 cuts in any direction) and
   `check-edges-LEVEL` (M1 to M3 by edge length, S.1 to S.6); classes that the
