@@ -92,5 +92,9 @@ pair to that spacing; that is read from the layout and the router's report, not 
 mend, a same-net rule that the router keeps or a scripted ECO stage that moves the jog on the routed database,
 is not made.
 
+``make check-edges-l2p_top`` passes (about 15 minutes, 1.4 million merged M1 shapes): no pair under a judged
+rule of M1 to M3; stock classes M1.S.2 20,656, M1.S.4 21,198, M1.S.5 7,852, M1.S.6 15,058 and M3.S.2 11,423 pairs
+(least 21.0 nm, as in the stock block; their kind was not sorted here as it was in the bank).
+
 The top's sign-off was not run in r33. ``signoff run signoff/l2p_top.toml --only drc --seed 1`` was started at
 21:19 and had not ended when this record was written.

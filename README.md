@@ -102,7 +102,8 @@ Open:
   setup, +10.2 ps hold) still fails `make check-cuts-l2p_top` on one pair at
   that place: two V6 cuts 40.0 nm apart on one net, under one M7 jog next to
   `u_bank0`'s M6 pin; its other 142,635 V6 cuts keep 45 nm. The router does
-  not hold a same-net pair to the raised spacing. The mend (a same-net rule or
+  not hold a same-net pair to the raised spacing. `check-edges-l2p_top`
+  passes. The mend (a same-net rule or
   a scripted ECO stage on the routed database) is not made, the top's sign-off
   was not run on this layout, and ECO 2 and B0's top wait for it
 - own spacing checks over the whole GDS stand in where sign-off's drc reads
