@@ -96,5 +96,9 @@ is not made.
 rule of M1 to M3; stock classes M1.S.2 20,656, M1.S.4 21,198, M1.S.5 7,852, M1.S.6 15,058 and M3.S.2 11,423 pairs
 (least 21.0 nm, as in the stock block; their kind was not sorted here as it was in the bank).
 
-The top's sign-off was not run in r33. ``signoff run signoff/l2p_top.toml --only drc --seed 1`` was started at
-21:19 and had not ended when this record was written.
+The top's full sign-off was not run in r33. ``signoff run signoff/l2p_top.toml --only drc --seed 1 -j 12`` (5,582 s)
+agrees with the own check at the same place (excerpt)::
+
+    FAIL  drc          3 of 4 items passed, 5582 s
+            fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (187.47, 142.12) in l2p_top; stock blocks have none
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others

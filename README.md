@@ -104,8 +104,10 @@ Open:
   `u_bank0`'s M6 pin; its other 142,635 V6 cuts keep 45 nm. The router does
   not hold a same-net pair to the raised spacing. `check-edges-l2p_top`
   passes. The mend (a same-net rule or
-  a scripted ECO stage on the routed database) is not made, the top's sign-off
-  was not run on this layout, and ECO 2 and B0's top wait for it
+  a scripted ECO stage on the routed database) is not made; sign-off's drc
+  with `--seed 1` fails on the same marker (V6.S.1-2-3 at (187.47, 142.12),
+  292 of 1,458 windows read), the rest of the top's sign-off was not run on
+  this layout, and ECO 2 and B0's top wait for it
 - own spacing checks over the whole GDS stand in where sign-off's drc reads
   windows: `check-cuts-LEVEL` (V4 to V7 cuts in any direction) and
   `check-edges-LEVEL` (M1 to M3 by edge length, S.1 to S.6); classes that the
