@@ -40,7 +40,7 @@ CI_JOBS ?= 5
 
 .PHONY: test ci-functions ci-function-% ci-early-%
 test:
-	$(MAKE) -k -j4 ci-functions cdc-reset ci-place-l2p_bank check-floorplan-bad-l2p_bank check-cuts-bad check-edges-bad $(addprefix ci-early-,$(LEVELS))
+	$(MAKE) -k -j4 ci-functions cdc-reset ci-place-l2p_bank check-floorplan-bad-l2p_bank check-cuts-bad check-edges-bad check-cut-rules check-cut-rules-bad $(addprefix ci-early-,$(LEVELS))
 
 ci-functions:
 	$(MAKE) -k -j1 $(addprefix ci-function-,$(LEVELS))
@@ -75,7 +75,8 @@ doc/images/%_place.png: build/%/place.png
 # levels reads their runs. A level's verdict is kept, so that the others still run, and the target fails at
 # the end if any level or own check failed.
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing $(addprefix check-outline-,$(LEVELS)) \
-	$(addprefix check-cuts-,$(LEVELS)) check-cuts-bad $(addprefix check-edges-,$(LEVELS)) check-edges-bad
+	$(addprefix check-cuts-,$(LEVELS)) check-cuts-bad check-cut-rules check-cut-rules-bad \
+	$(addprefix check-edges-,$(LEVELS)) check-edges-bad
 
 .PHONY: signoff signoff-levels own-checks
 signoff:

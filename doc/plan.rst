@@ -273,12 +273,16 @@ The partitions route M1 to M6 with their supply pins on M6. The top routes M1 to
 M7 and crosses a partition only on M7.
 
 The kit's design rule manual asks 45 nm between V6 cuts in any direction
-(V6.S.1-2-3), and its technology LEF gives the router only 34 nm. The flow
-raises the LEF's spacing of any cut layer from V4 to V7 that lies below the
-manual's to the manual's when it reads the LEF (``raise_cut_spacing`` in
-``flow/lib/platform.tcl``); only V6 changes. The router does not hold two
-cuts of one net under one M7 jog to it: the top of r33 has one such pair, 40 nm
-apart, a listed miss. The top's supply vias between M6
+(V6.S.1-2-3), and its technology LEF gives the router only 34 nm, the default
+of V6's spacing table. The LEF reader writes that default into every cut class
+pair of the table as it reads it, so a change of the default in the database
+leaves each pair at 34 nm. The flow therefore reads a copy of the technology
+LEF written at run time, with the spacing table default of any cut layer from
+V4 to V7 that lies below the manual's raised to the manual's before it is read
+(``cut_spacing_lef`` in ``flow/lib/platform.tcl``; only V6 changes), and stops
+if any cut spacing rule of those layers in the database, each table pair
+included, is still below the manual's (``check_cut_spacing``; ``make
+check-cut-rules-bad`` shows it refusing the kit's LEF). The top's supply vias between M6
 and M7 keep a cut pitch of 78 nm (46 nm gaps). Since the sign-off command's drc
 reads only some windows of the top's die, the project's own check
 (``make check-cuts-LEVEL``) measures every cut of V4 to V7 in each level's GDS.

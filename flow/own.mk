@@ -164,6 +164,20 @@ check-cuts-bad:
 	grep "^FAIL V6 .* 2 pairs closer (least 42.4 nm)" $(CUT_DIR)/fixture/bad.txt
 	grep -q "^cut_spacing fixture_bad: FAIL$$" $(CUT_DIR)/fixture/bad.txt
 
+# The router keeps the cut spacing rules of the database that the flow reads. The flow's copy of the technology
+# LEF must pass the flow's check of those rules (check_cut_spacing), and the kit's LEF, whose V6 table holds
+# 34 nm in every cut class pair, must fail it.
+.PHONY: check-cut-rules check-cut-rules-bad
+check-cut-rules:
+	CUT_RULES_LEF=flow $(OPENROAD) scripts/cut_rules.tcl
+
+check-cut-rules-bad:
+	@mkdir -p $(CUT_DIR)
+	@if CUT_RULES_LEF=kit $(OPENROAD) scripts/cut_rules.tcl > $(CUT_DIR)/rules_bad.txt 2>&1; then \
+	  cat $(CUT_DIR)/rules_bad.txt; echo "check_cut_spacing passed the kit's V6 spacing of 34 nm"; exit 1; \
+	fi
+	grep -o "cut spacing below the manual's (dbu): {V6 default 34} {V6 Vx/0 Vx/0 34}" $(CUT_DIR)/rules_bad.txt
+
 # EDGE SPACING OF M1 TO M3
 # The design rule manual sets the spacing of M1 to M3 by the lengths of the facing edges (S.1 to S.5) and corner
 # to corner (S.6). The deck that sign-off's drc runs misses some of these gaps at short edges, and sign-off reads

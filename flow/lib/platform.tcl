@@ -33,44 +33,98 @@ proc partitions {} {
 
 # CUT SPACING
 # The kit's design rule manual asks these spacings, in nm and in any direction, between cuts of V4 to V7 (rules
-# V4.S.1-2-3 to V7.S.1-2-3). The kit's technology LEF gives V6 only 34 nm, the default of its spacing table, and
-# the router placed V6 cuts 34 to 45 nm apart on the top. Any LEF spacing below the manual's is raised to it in
-# the database, which every later stage inherits.
+# V4.S.1-2-3 to V7.S.1-2-3). The kit's technology LEF gives V6 only 34 nm, the default of its spacing table,
+# and the LEF reader copies that default into every cut class pair of the table as it reads it, so a later
+# change of the default alone leaves each pair at 34 nm. The flow therefore reads a copy of the technology LEF,
+# written at run time to build/platform, in which each listed layer's spacing table default is raised to the
+# manual's before it is read, and then refuses any cut spacing of those layers that is still below the manual's.
 set manual_cut_spacing {V4 33 V5 33 V6 45 V7 45}
+set kit_tech_lef $lef_dir/asap7_tech_1x_201209.lef
 
-proc raise_cut_spacing {} {
+# Writes the copy of the technology LEF with the raised spacing table defaults, and returns its path.
+proc cut_spacing_lef {} {
+  set in [open $::kit_tech_lef]
+  set text [read $in]
+  close $in
+  set out_text {}
+  set layer {}
+  foreach line [split $text \n] {
+    if {[regexp {^LAYER (\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END (\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer {}
+    } elseif {[dict exists $::manual_cut_spacing $layer]
+              && [regexp {^(\s*DEFAULT\s+)([0-9.]+)(.*)$} $line -> head um tail]} {
+      set least [expr {[dict get $::manual_cut_spacing $layer] / 1000.0}]
+      if {$um < $least} {
+        puts "cut spacing $layer: spacing table default $um raised to $least um"
+        set line "$head[format %.3f $least]$tail"
+      }
+    }
+    lappend out_text $line
+  }
+  file mkdir build/platform
+  set path build/platform/[file tail $::kit_tech_lef]
+  set out [open $path.new w]
+  puts -nonewline $out [join $out_text \n]
+  close $out
+  file rename -force $path.new $path
+  return $path
+}
+
+# Fails unless every cut spacing rule of the listed layers, each cell of a spacing table included, is at least
+# the manual's.
+proc check_cut_spacing {} {
   set tech [[ord::get_db] getTech]
   set dbu [$tech getDbUnitsPerMicron]
+  set low {}
   dict for {name nm} $::manual_cut_spacing {
     set layer [$tech findLayer $name]
     set least [expr {round($nm * $dbu / 1000.0)}]
+    set classes {}
+    foreach class [$layer getTechLayerCutClassRules] {
+      lappend classes [$class getName]
+    }
     set rules 0
     foreach rule [$layer getTechLayerCutSpacingTableDefRules] {
-      if {![$rule isDefaultValid]} continue
       incr rules
-      if {[$rule getDefault] < $least} {
-        puts "cut spacing $name: spacing table default [$rule getDefault] raised to $least dbu"
-        $rule setDefault $least
+      if {[$rule isDefaultValid] && [$rule getDefault] < $least} {
+        lappend low "$name default [$rule getDefault]"
+      }
+      foreach c1 $classes {
+        foreach c2 $classes {
+          foreach s1 {0 1} {
+            foreach s2 {0 1} {
+              set spacing [$rule getSpacing $c1 $s1 $c2 $s2 MIN]
+              if {$spacing < $least} {
+                lappend low "$name $c1/$s1 $c2/$s2 $spacing"
+              }
+            }
+          }
+        }
       }
     }
     foreach rule [$layer getV54SpacingRules] {
       incr rules
       if {[$rule getSpacing] < $least} {
-        puts "cut spacing $name: spacing [$rule getSpacing] raised to $least dbu"
-        $rule setSpacing $least
+        lappend low "$name spacing [$rule getSpacing]"
       }
     }
     if {!$rules} {
-      error "cut spacing $name: the technology LEF has no spacing rule to raise"
+      error "cut spacing $name: the technology LEF has no spacing rule"
     }
   }
+  if {[llength $low]} {
+    error "cut spacing below the manual's (dbu): [lrange $low 0 9] ([llength $low] in all)"
+  }
+  puts "cut spacing: every rule of [dict keys $::manual_cut_spacing] at least the manual's"
 }
 
 # LIBRARIES
 # The first Vt gives flops, tie cells and clock buffers; the others are there for timing repair.
 proc read_platform {vts macros} {
-  read_lef $::lef_dir/asap7_tech_1x_201209.lef
-  raise_cut_spacing
+  read_lef [cut_spacing_lef]
+  check_cut_spacing
   foreach vt $vts {
     read_lef [cell_lef $vt]
   }

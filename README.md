@@ -95,19 +95,23 @@ Open:
 - V6 cut spacing (issue 39): the top's GDS of r30 to r32 had V6 cuts closer
   than the design rule manual's 45 nm (V6.S.1-2-3), at (187.472, 142.124) um
   among others, since the technology LEF gives the router 34 nm; sign-off's
-  drc reads only some windows of the top's die and did not show it. The flow
-  now gives the router 45 nm (7566876). r33 (runs/r33_cut_spacing.rst) laid
-  every level out again with it: both partitions are SIGNOFF PASS with r30's
+  drc reads only some windows of the top's die and did not show it. 7566876
+  raised the default of V6's spacing table to 45 nm in the database, and r33
+  (runs/r33_cut_spacing.rst) laid every level out again with it: both partitions are SIGNOFF PASS with r30's
   figures and pass both own spacing checks. The A0 top (final report +12.0 ps
   setup, +10.2 ps hold) still fails `make check-cuts-l2p_top` on one pair at
   that place: two V6 cuts 40.0 nm apart on one net, under one M7 jog next to
-  `u_bank0`'s M6 pin; its other 142,635 V6 cuts keep 45 nm. The router does
-  not hold a same-net pair to the raised spacing. `check-edges-l2p_top`
-  passes. The mend (a same-net rule or
-  a scripted ECO stage on the routed database) is not made; sign-off's drc
-  with `--seed 1` fails on the same marker (V6.S.1-2-3 at (187.47, 142.12),
-  292 of 1,458 windows read), the rest of the top's sign-off was not run on
-  this layout, and ECO 2 and B0's top wait for it
+  `u_bank0`'s M6 pin; its other 142,635 V6 cuts keep 45 nm. `check-edges-l2p_top`
+  passes, and sign-off's drc with `--seed 1` fails on the same marker
+  (V6.S.1-2-3 at (187.47, 142.12), 292 of 1,458 windows read). Cause: raising
+  the spacing table's default in the database left every cut class pair of
+  the table at 34 nm, since the LEF reader fills the pairs from the default, so
+  the router of r33 still held V6 cuts to 34 nm. The flow now reads a run-time
+  copy of the technology LEF with V6's default at 45 nm and stops unless every
+  V6 rule in the database is at least 45 nm (`make check-cut-rules`, refused
+  on the kit's LEF by `make check-cut-rules-bad`). Every level is being laid
+  out again with it (r34); until that run is read, r33's figures stand and the
+  top's DRC, its sign-off, ECO 2 and B0's top are open
 - own spacing checks over the whole GDS stand in where sign-off's drc reads
   windows: `check-cuts-LEVEL` (V4 to V7 cuts in any direction) and
   `check-edges-LEVEL` (M1 to M3 by edge length, S.1 to S.6); classes that the
