@@ -161,6 +161,7 @@ pictures, and rumur for the models. The ASAP7 platform is read where it lies
 | `make bench`, `bench-b0`, `bench-b0-bad` | the bench on A0 and B0, and B0's broken copies |
 | `make scan-shift-LEVEL`, `four-state`, `flat-timing`, `check-outline-LEVEL`, `hold-buffers-LEVEL` | the project's own checks and reports |
 | `make check-cuts-LEVEL`, `check-edges-LEVEL` | cut spacing of V4 to V7 and edge spacing of M1 to M3 over a level's whole GDS (reports in build/own) |
+| `make check-cut-rules`, `check-cut-rules-bad` | the V4 to V7 cut spacing rules that the router reads, from the flow's LEF copy (must pass) and from the kit's LEF (must fail) |
 | `make stock-edges` | the flow's gcd example built by the stock flow and measured by the edge spacing check, which sets its stock classes |
 | `make model`, `doc-pictures` | the Murphi models, the layout pictures |
 
