@@ -153,7 +153,7 @@ pictures, and rumur for the models. The ASAP7 platform is read where it lies
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: function sign-off at every level, the ring crossing's event-driven reset bench (`make cdc-reset`), the bank through global placement with its floorplan check and its deliberate failure, the deliberate failures of both spacing checks on their fixtures, and `signoff run --early` at every level |
+| `make test` | the CI checks: function sign-off at every level, the ring crossing's event-driven reset bench (`make cdc-reset`), the bank through global placement with its floorplan check and its deliberate failure, the deliberate failures of both spacing checks on their fixtures, the router's cut spacing rules (passing on the flow's LEF copy, failing on the kit's LEF), and `signoff run --early` at every level |
 | `make signoff` | every level to GDS, A0 and then B0, `signoff run` at each, then the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make place-LEVEL` ... `final-LEVEL` | one level's flow into build/LEVEL |
 | `make eco-l2p_update`, `eco-l2p_top` | a B0 ECO on the level's routed A0 database, into build/LEVEL_b0 |
