@@ -90,7 +90,7 @@ signoff:
 
 signoff-levels: $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .verdict,$(LEVELS) $(B0_LEVELS)))
 
-# Cores for each level's run: the partitions' runs go beside the top's flow (eight threads), and the top's run,
+# Cores for each level's run: the partitions' runs go beside the top's flow (twelve threads), and the top's run,
 # whose drc is most of it, goes alone (its drc took 8,504 s on eight cores in r22 and 4,410 s on twelve in r23).
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_l2p_top ?= 12

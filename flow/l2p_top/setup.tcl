@@ -1,6 +1,7 @@
 # THREADS
-# The top's detailed route is the longest step of the flow, so the top runs on eight threads.
-set_thread_count 8
+# The top's detailed route is the longest step of the flow and the top waits for both partitions, so it runs on
+# twelve threads of fifteen cores; sign-off runs and ECO 1 go beside it at a lower priority.
+set_thread_count 12
 
 # LIBRARIES
 set vts {RVT LVT SLVT}
