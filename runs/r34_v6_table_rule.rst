@@ -28,8 +28,10 @@ l2p_update        06:32 to 09:59      +12.0 ps / +9.2 ps         SIGNOFF PASS, 2
                                                                  written, the same as r33's): setup +12.429 ps,
                                                                  hold +9.212 ps, 4.32 mW, IR 0.16%, drc 0 markers
                                                                  beyond stock; 4,232 s
-l2p_bank          06:32 to 10:42      +3.6 ps / +8.8 ps          started 11:15; not finished at this record's
-                                                                 first commit
+l2p_bank          06:32 to 10:42      +3.6 ps / +8.8 ps          SIGNOFF PASS, 28 passed (record: figures written,
+                                                                 the same as r33's): setup +4.129 ps, hold
+                                                                 +9.194 ps, 24.619 mW, IR 0.61%, drc 0 markers
+                                                                 beyond stock; 6,699 s beside the top's flow
 ================  ==================  =========================  ==================================================
 
 Both ECO stages made the same Vt swaps as in r32 and r33 (bank 947, 4 undone for hold; update partition 2,197,

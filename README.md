@@ -24,7 +24,7 @@ signed off:
 | level | last finished layout | signed off |
 |---|---|---|
 | `l2p_update` (A0) | r34, layout inputs of 3facf5a | SIGNOFF PASS with `--record` (r34, a6d979f); own spacing checks pass |
-| `l2p_bank` (A0) | r34, layout inputs of 3facf5a | sign-off running in r34; own spacing checks pass |
+| `l2p_bank` (A0) | r34, layout inputs of 3facf5a | SIGNOFF PASS with `--record` (r34, a4d8215); own spacing checks pass |
 | `l2p_top` (A0) | r33, layout inputs of 7566876 (its build is gone) | not signed off: one V6 pair 40 nm apart (own check and sign-off's drc) |
 | `l2p_update_b0` (ECO 1) | r32, on r32's update partition (its build is gone) | not signed off since r30 |
 | `l2p_top_b0` (ECO 2) | r31, on r30's top (its build is gone) | not signed off: setup -17.1 ps at SS |
@@ -43,17 +43,17 @@ is that layout's, not a result of a current one.
 | update interval per group | <= 3.0 cycles | 2.6 (41 over 16 groups, the worst case of the plan's update cycle table; the bench reaches 36 to 38 at the ports) | unit runs, r28 | 2.6 |
 | coverage, lines and branches | >= 90% | 100/100% at every level | r13 | passes, r26 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 (bank, update), 30 of 30 (top) | r13 | passes, r26 |
-| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps (r33's layout; r34's final report +3.6 / +8.8 ps, the same as r33's) | r33 | A0's bank |
+| bank setup at SS / hold at FF | >= 0 | +4.1 ps / +9.2 ps | r34 | A0's bank |
 | update setup at SS / hold at FF | >= 0 | +12.4 ps / +9.2 ps | r34 | ECO 1: +11.0 ps / +10.4 ps (r30, layout gone) |
 | top setup at SS / hold at FF | >= 0 | +10.5 ps / +10.1 ps (r30, layout gone, broke V6); r33's final report +12.0 / +10.2 ps, not signed off | r30, r33 | ECO 2: -17.1 ps / +7.3 ps, not signed off (r31, on r30's top) |
 | top port skew at SS | <= 55.6 ps | 40.6 ps, 0 of 1,471 port registers over (layout gone) | r30 | ECO 2: 41.3 ps (r31) |
 | flat timing across the levels | >= 0 | func +10.5 ps setup at SS, +3.7 ps hold at FF; shift +74.8 / +3.7 ps (layout gone) | r30 | not run |
-| DRC, LVS, routing, antennas | clean | partitions: own spacing checks pass (r34), update sign-off clean (r34), bank sign-off clean (r33); top: one V6 pair 40 nm apart (V6.S.1-2-3 asks 45), a miss of r33's layout | r33, r34 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
+| DRC, LVS, routing, antennas | clean | partitions: sign-off clean and own spacing checks pass (r34); top: one V6 pair 40 nm apart (V6.S.1-2-3 asks 45), a miss of r33's layout | r33, r34 | ECO 1 clean (r30); ECO 2: routing and LVS pass, DRC not run (r31) |
 | SLVT share | <= 28% | bank 13.2%, update 7.2% (r23), top 8.3% (r30) | r23, r30 | not counted |
 | utilization | 46% bank, 50% update | 46.8%, 50.9% (top 71.6%) | r30 | ECO 1: 51.1% (r30); ECO 2: 71.6% (r31) |
 | partition channels | <= 12 um | 11.83 to 12.00 um | r13 | frozen |
 | die | near 2:1, <= 143,600 um2 | 538.65 x 266.49 um (2.02) | r23 | frozen |
-| static IR drop | 2% partitions, 1% top | bank 0.61% (r33), update 0.16% (r34), top 0.50% (r30, layout gone) | r30, r33, r34 | ECO 1: 0.16% (r30); ECO 2 not run |
+| static IR drop | 2% partitions, 1% top | bank 0.61%, update 0.16% (r34), top 0.50% (r30, layout gone) | r30, r34 | ECO 1: 0.16% (r30); ECO 2 not run |
 | ECO cells added or moved | <= 300 each | | | ECO 1: 251 added, 7 moved (r30); ECO 2: 282 added, 7 moved (r31) |
 
 The SRAM has only a typical timing view (10% derate), so every figure on a
@@ -68,8 +68,8 @@ Closed:
   point and every register input that it leaves alone, before it changes the
   database (r29), and refines its patterns by SAT counterexamples where a
   proof opens inputs whose patterns agreed (r31)
-- A0 update partition: SIGNOFF PASS with `--record` on r34's layout
-  (a6d979f), and both own spacing checks pass on its GDS
+- A0 partitions: SIGNOFF PASS with `--record` on r34's layouts (update at
+  a6d979f, bank at a4d8215), and both own spacing checks pass on their GDS
 - the flow's router reads V6 at 45 nm in every class pair of the spacing
   table (`make check-cut-rules`, and `make check-cut-rules-bad` refuses the
   kit's LEF)
@@ -89,8 +89,6 @@ Open:
   142.072)-(187.488, 142.104) and (187.456, 142.144)-(187.488, 142.176) um, by `make check-cuts-l2p_top` and by
   sign-off's drc with `--seed 1`; r34 lays it out again with the mended rule
   and is not read yet
-- A0 bank: r34's sign-off is running; its last signed-off layout (r33) is
-  gone
 - ECO 1: r34 lays it out on r34's update partition; not signed off since r30
 - ECO 2 on a current A0 top, its Vt stage (`eco/eco_vt.tcl`, run only on a
   trial database in r32) and its setup at SS (-17.1 ps on r30's top in r31:
