@@ -48,12 +48,22 @@ ECO 1
 -----
 
 ``make eco-l2p_update`` on this update partition took the same plan as r32's: 6 cut points, 135 copied gates,
-round 2 with 0 claims unproved, 247 cells added and 7 moved. Its patch stage routed with 0 markers; its close stage started at 12:05 and is not read at this record's first
-commit.
+round 2 with 0 claims unproved, 247 cells added and 7 moved. Its patch stage routed with 0 markers; its close stage started at 12:05 and, beside the top's flow at a lower
+priority, had not finished at 13:30.
 
 Top
 ---
 
 The A0 top's flow started at 11:13 on twelve threads. Global route: setup -38.4 ps at SS and hold +9.8 ps after
-its repair (the ECO stage closes setup on extracted wires later). Detailed routing started at 11:50 and is not read
-at this record's first commit; no top figure of r34 stands yet.
+its repair (the ECO stage closes setup on extracted wires later). Detailed routing ran from 11:50 to 13:16 and ended
+with 0 markers after 48 iterations (12,286 after the first, 34 after the fourth, then 2 from the fifth to the
+47th: two M6 shorts of one net against VDD and ``u_bank0`` at (187.06, 190.85) um). The close stage (Vt swaps on
+extracted wires and a second full route) started at 13:16; it had not finished at 13:30, when this part of the
+record was committed, so r34 has no routed A0 top to read: no final report, no GDS, no spacing check and no sign-off of it.
+
+Open
+----
+
+- The A0 top's close and finish stages, its GDS with ``check-cuts`` and ``check-edges``, and its sign-off with
+  ``--record``; the flow resumes from the saved ``5_2_route.odb`` where the build survives.
+- ECO 1's close stage, finish, views and sign-off; ECO 2 on the new top, its Vt stage and B0's sign-off.
