@@ -104,4 +104,5 @@ r33  a3d9ccb  l2p_update  signoff    +0.0124  0       +9.2   0         0    --  
 r33  a3d9ccb  l2p_top     finish     +0.0120  0       +10.2  --        --   --         1 V6 pair 40 nm (own check)
 r34  a6d979f  l2p_bank    signoff    +0.0041  0       +9.2   0         0    --         V6 table rule (3facf5a), PASS
 r34  a6d979f  l2p_update  signoff    +0.0124  0       +9.2   0         0    --         V6 table rule (3facf5a), PASS
+r34  a6d979f  update_b0   finish     +0.0106  0       +8.7   --        0    --         ECO 1, 247 added, 7 moved
 ===  =======  ==========  =========  =======  ======  =====  ========  ===  =========  ==============================

@@ -48,8 +48,10 @@ ECO 1
 -----
 
 ``make eco-l2p_update`` on this update partition took the same plan as r32's: 6 cut points, 135 copied gates,
-round 2 with 0 claims unproved, 247 cells added and 7 moved. Its patch stage routed with 0 markers; its close stage started at 12:05 and, beside the top's flow at a lower
-priority, had not finished at 13:30.
+round 2 with 0 claims unproved, 247 cells added and 7 moved. Its patch stage routed with 0 markers. The close stage (12:05 to 13:41, beside the top's flow at a
+lower priority) made 556 Vt swaps, none undone for hold, and routed every net again with 0 markers. The final
+report reads setup +10.6 ps at SS and hold +8.7 ps at FF, the same as r32's. Its sign-off with ``--record``
+started at 13:42 and had not finished at 13:55.
 
 Top
 ---
@@ -66,4 +68,4 @@ Open
 
 - The A0 top's close and finish stages, its GDS with ``check-cuts`` and ``check-edges``, and its sign-off with
   ``--record``; the flow resumes from the saved ``5_2_route.odb`` where the build survives.
-- ECO 1's close stage, finish, views and sign-off; ECO 2 on the new top, its Vt stage and B0's sign-off.
+- ECO 1's views and sign-off; ECO 2 on the new top, its Vt stage and B0's sign-off.

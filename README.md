@@ -26,12 +26,12 @@ signed off:
 | `l2p_update` (A0) | r34, layout inputs of 3facf5a | SIGNOFF PASS with `--record` (r34, a6d979f); own spacing checks pass |
 | `l2p_bank` (A0) | r34, layout inputs of 3facf5a | SIGNOFF PASS with `--record` (r34, a4d8215); own spacing checks pass |
 | `l2p_top` (A0) | r33, layout inputs of 7566876 (its build is gone) | not signed off: one V6 pair 40 nm apart (own check and sign-off's drc) |
-| `l2p_update_b0` (ECO 1) | r32, on r32's update partition (its build is gone) | not signed off since r30 |
+| `l2p_update_b0` (ECO 1) | r34, on r34's update partition (final report +10.6 ps / +8.7 ps; 247 cells added, 7 moved) | sign-off started in r34, not read |
 | `l2p_top_b0` (ECO 2) | r31, on r30's top (its build is gone) | not signed off: setup -17.1 ps at SS |
 
 r34 lays the A0 top out again on 9059d9e with V6's 45 nm rule in the
-router's technology (3facf5a), and ECO 1 on r34's update partition; neither
-is read yet (runs/r34_v6_table_rule.rst). A figure of a gone layout below
+router's technology (3facf5a): its detailed route has 0 markers, and its
+close and finish stages are not read (runs/r34_v6_table_rule.rst). A figure of a gone layout below
 is that layout's, not a result of a current one.
 
 | target | limit | A0 | run | B0 |
@@ -89,7 +89,7 @@ Open:
   142.072)-(187.488, 142.104) and (187.456, 142.144)-(187.488, 142.176) um, by `make check-cuts-l2p_top` and by
   sign-off's drc with `--seed 1`; r34 lays it out again with the mended rule
   and is not read yet
-- ECO 1: r34 lays it out on r34's update partition; not signed off since r30
+- ECO 1: laid out on r34's update partition (r34); its sign-off is not read
 - ECO 2 on a current A0 top, its Vt stage (`eco/eco_vt.tcl`, run only on a
   trial database in r32) and its setup at SS (-17.1 ps on r30's top in r31:
   five paths from `command_lock_segment[9]` through copied gates of B0's
